@@ -14,11 +14,18 @@ set m7_strap_width 0.288
 set m7_strap_spacing 0.096
 set m7_strap_offset [expr {$free_middle - $m7_strap_width - $m7_strap_spacing / 2.0}]
 
+# The M5 pairs are centred on the die. A pair near a side edge puts its M4 rail vias on the
+# side pins, which end 0.192 um inside the edge, so every pair keeps 1 um clear of both sides.
+set m5_pitch 5.4
+set m5_pair_width [expr {2 * 0.12 + 0.072}]
+set m5_count [expr {int(($die_width - 2.0 - $m5_pair_width) / $m5_pitch) + 1}]
+set m5_offset [expr {($die_width - ($m5_count - 1) * $m5_pitch - $m5_pair_width) / 2.0}]
+
 # core grid, with the M9 straps as the block's supply pins
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset [format %.3f $m5_offset]
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing $m7_strap_spacing \
   -pitch $band_period -offset [format %.3f $m7_strap_offset]
