@@ -249,8 +249,10 @@ report_clock_tree apb_clk
 write_db [file dirname $cts_odb]/clock_tree.odb
 
 # repair
+# Slews are repaired 10% inside the limit. With none, the scan enable reached some clock
+# gates' SE pins at 0.322 ns against 0.32 once extracted, though the estimates had passed.
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
-repair_design
+repair_design -slew_margin 10
 
 # SLVT is left to setup repair, which swaps only cells on failing paths.
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]

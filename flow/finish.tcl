@@ -9,7 +9,7 @@ read_platform
 read_db $route_odb
 set block [ord::get_db_block]
 
-# Rows were filled ahead of detailed routing, so only the supplies of the last cells remain.
+# rows were filled ahead of detailed routing
 check_placement -verbose
 global_connect
 
