@@ -185,6 +185,7 @@ utilization: scripts/utilization.tcl
 
 # clock tree, routing, fill and hand-off views
 PNR_THREADS ?= 8
+ROUTE_THREADS ?= 12
 CTS := build/cts/cts.odb
 ROUTE := build/route/route.odb
 FINAL := build/final/l2_prefetch.odb
@@ -202,10 +203,10 @@ views: $(VIEWS)
 
 $(CTS): $(STITCH) $(FLOW_SDC) flow/cts.tcl $(PNR_COMMON)
 	$(call run_stage,cts,build/cts/cts.log,STITCH_ODB=$(STITCH) openroad -exit -threads $(PNR_THREADS) flow/cts.tcl)
-	@grep -E "^(cts|clock) " build/cts/cts.log
+	@grep -E "^(cts|clock)[ :]" build/cts/cts.log
 
 $(ROUTE): $(CTS) flow/route.tcl $(PNR_COMMON)
-	$(call run_stage,route,build/route/route.log,openroad -exit -threads $(PNR_THREADS) flow/route.tcl)
+	$(call run_stage,route,build/route/route.log,openroad -exit -threads $(ROUTE_THREADS) flow/route.tcl)
 	@grep -E "^(global_route|route)[ :]" build/route/route.log
 
 $(FINAL_GDS): $(ROUTE) flow/finish.tcl $(COMMON_FLOW)

@@ -93,7 +93,9 @@ set design_name l2_prefetch
 # floorplan
 set target_utilization [setting TARGET_UTILIZATION 0.52]
 set aspect_ratio 2.0
-set outline_width [setting OUTLINE_WIDTH ""]
+# The outline was fixed at RTL freeze from the 20-way netlist at 52% (cells 5,586 um2 and
+# macros 3,167 um2 on a 16,854 um2 core). OUTLINE_WIDTH="" sizes it from the netlist again.
+set outline_width [setting OUTLINE_WIDTH 184.14]
 set reference_width 182.0
 set history_channel 8.0
 set delta_channel 8.0
