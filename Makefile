@@ -222,6 +222,31 @@ build/views/l2_prefetch_%.lib: $(FINAL_GDS) flow/views.tcl $(CONSTRAINTS)
 build/views/l2_prefetch.lef: build/views/l2_prefetch_ss.lib
 	@test -f $@
 
+# Whole sign-off: the level is rebuilt as far as its inputs changed, from an empty build/ to
+# GDS and views, then the command and the own scripts run on the final database. Every step
+# runs, and the target fails if any of them failed.
+SIGNOFF_THREADS ?= 8
+SIGNOFF_FLAGS ?=
+FINAL_NETLIST := build/final/l2_prefetch.v
+FINAL_SPEF := build/views/l2_prefetch_ss.spef build/views/l2_prefetch_ff.spef
+
+.PHONY: signoff
+
+signoff: $(VIEWS) $(CHAINS) $(CELL_MODELS)
+	@mkdir -p build/signoff
+	@failed=""; \
+	echo "signoff: started"; \
+	signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/full -j $(SIGNOFF_THREADS) > build/signoff/full.log 2>&1 || failed="$$failed signoff"; \
+	tail -n 3 build/signoff/full.log; \
+	$(MAKE) --no-print-directory clock-report CLOCK_ODB=$(FINAL) CLOCK_SPEF="$(FINAL_SPEF)" || failed="$$failed clock-report"; \
+	$(MAKE) --no-print-directory cell-mix MIX_ODB=$(FINAL) || failed="$$failed cell-mix"; \
+	$(MAKE) --no-print-directory utilization UTILIZATION_ODB=$(FLOORPLAN) || failed="$$failed utilization"; \
+	$(MAKE) --no-print-directory check-floorplan || failed="$$failed check-floorplan"; \
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FINAL_NETLIST) SCAN_CHAINS=$(CHAINS) || failed="$$failed scan-sim"; \
+	$(MAKE) --no-print-directory reset-sim || failed="$$failed reset-sim"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
+
 # small copies of the placement pictures, committed under runs/
 pictures: $(PLACE)
 	convert build/place/layout.png -resize 640x -colors 16 -strip runs/placement_layout.png
