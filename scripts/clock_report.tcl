@@ -137,7 +137,8 @@ foreach name [lsort -dictionary [dict keys $pin_of]] {
     $ss_early $ss_late $ff_early $ff_late]
 }
 
-# Hold repair names its buffers hold*, and the delay cells HB* come from nowhere else.
+# Hold repair names its buffers hold and a number, in the scope of their module, and the delay
+# cells HB* come from nowhere else.
 set cell_area 0.0
 set hold_area 0.0
 set hold_count 0
@@ -149,7 +150,7 @@ foreach inst [$block getInsts] {
   }
   set area [expr {[$master getWidth] * [$master getHeight]}]
   set cell_area [expr {$cell_area + $area}]
-  if {[string match hold* [$inst getName]] || [string match HB* [$master getName]]} {
+  if {[regexp {(^|/)hold[0-9]+$} [$inst getName]] || [string match HB* [$master getName]]} {
     set hold_area [expr {$hold_area + $area}]
     incr hold_count
   }
