@@ -230,7 +230,7 @@ SIGNOFF_FLAGS ?=
 FINAL_NETLIST := build/final/l2_prefetch.v
 FINAL_SPEF := build/views/l2_prefetch_ss.spef build/views/l2_prefetch_ff.spef
 
-.PHONY: signoff
+.PHONY: signoff routed-picture
 
 signoff: $(VIEWS) $(CHAINS) $(CELL_MODELS)
 	@mkdir -p build/signoff
@@ -252,3 +252,10 @@ pictures: $(PLACE)
 	convert build/place/layout.png -resize 640x -colors 16 -strip runs/placement_layout.png
 	convert build/place/density.png -resize 480x -colors 32 -strip runs/placement_density.png
 	convert build/place/congestion.png -resize 480x -colors 32 -strip runs/placement_congestion.png
+
+# small copy of the routed layout, committed under runs/ and shown in the README
+build/final/layout.png: $(FINAL_GDS) flow/picture.tcl
+	$(call run_stage,picture,build/final/picture.log,openroad -exit -threads 2 flow/picture.tcl)
+
+routed-picture: build/final/layout.png
+	convert build/final/layout.png -resize 700x -colors 32 -strip runs/routed_layout.png
