@@ -678,8 +678,38 @@ Area and outline
      - 8,660 um2
 
 At 52% starting utilization the core is 16,650 um2. A 2:1 rectangle of that
-area is 182.5 x 91.3 um, taken as 182 x 91 um. The outline is set again from
-the first synthesis's area at RTL freeze and then stays fixed.
+area is 182.5 x 91.3 um, taken as 182 x 91 um. The outline was set again
+from the synthesized area at RTL freeze, as the next section gives.
+
+RTL freeze and the fixed outline
+--------------------------------
+
+The RTL is frozen at commit ``b1ff01e``, the last commit that changes
+``rtl/`` (20 history ways). From then on an RTL change needs a reason from a
+report, a review or a failing test, and is made as an ECO on the frozen
+design.
+
+The outline was fixed at the freeze from the 20-way netlist (run synth-20):
+5,586 um2 of standard cells and 3,167 um2 of macros at 52% give a 2:1 die
+whose height is rounded to whole rows. The core is one row short of the die
+at the top and the bottom and reaches the die edge at the sides.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - size
+     - area
+   * - die
+     - 184.14 x 92.07 um
+     - 16,954 um2
+   * - core
+     - 184.14 x 91.53 um
+     - 16,854 um2
+   * - starting utilization
+     -
+     - 51.9%
 
 Cell levels per stage
 ---------------------
