@@ -42,9 +42,9 @@ module l2_prefetch_tb;
   int unsigned seed;
   real         period_ns;
 
-  // clocks
-  logic clk;
-  logic apb_clk;
+  // clocks start low, so that a random start makes no edge at time zero
+  logic clk = 1'b0;
+  logic apb_clk = 1'b0;
 
   // ports
   logic        rst_n;
@@ -306,6 +306,28 @@ module l2_prefetch_tb;
     return bits[45:0];
   endfunction
 
+  // power-up reset
+  // a netlist starts with random flops, memories and bench variables, so the
+  // outputs of a domain are judged only once its reset pin has been sampled
+  // low at this many edges of its own clock. the synchronizer takes two edges
+  // and the synchronous reset a third.
+  localparam int POWER_UP_RESET_EDGES = 3;
+
+  int core_reset_edges = 0;
+  int apb_reset_edges = 0;
+  bit core_outputs_defined = 1'b0;
+  bit apb_outputs_defined = 1'b0;
+
+  always @(posedge clk) begin
+    core_reset_edges = rst_n === 1'b0 ? core_reset_edges + 1 : 0;
+    if (core_reset_edges >= POWER_UP_RESET_EDGES) core_outputs_defined = 1'b1;
+  end
+
+  always @(posedge apb_clk) begin
+    apb_reset_edges = apb_rst_n === 1'b0 ? apb_reset_edges + 1 : 0;
+    if (apb_reset_edges >= POWER_UP_RESET_EDGES) apb_outputs_defined = 1'b1;
+  end
+
   bit failed = 1'b0;
 
   task automatic fail(string message);
@@ -320,7 +342,7 @@ module l2_prefetch_tb;
   endtask
 
   task automatic compare_outputs();
-    if (!comparing || failed) return;
+    if (!comparing || !core_outputs_defined || failed) return;
     if (dmd_ready !== model_dmd_ready)
       fail($sformatf("dmd_ready expected %b got %b", model_dmd_ready, dmd_ready));
     if (fill_ready !== model_fill_ready)
@@ -589,10 +611,10 @@ module l2_prefetch_tb;
       end
     end
 
-    if (pf_valid === 1'b1 && pf_ready) take_handshake();
-    if (pf_valid === 1'b1 && !pf_ready) pf_stall_cycles++;
+    if (core_outputs_defined && pf_valid === 1'b1 && pf_ready) take_handshake();
+    if (core_outputs_defined && pf_valid === 1'b1 && !pf_ready) pf_stall_cycles++;
 
-    if (dmd_ready !== 1'b1) begin
+    if (!core_outputs_defined || dmd_ready !== 1'b1) begin
       recent_lines.delete();
       handshakes_since_reset = 0;
       admitted_base = model_admitted;
@@ -616,7 +638,6 @@ module l2_prefetch_tb;
   // APB reset seen from the bench: the pin through two apb_clk flops
   logic apb_shadow1 = 1'b0;
   logic apb_shadow2 = 1'b0;
-  bit   apb_monitor = 1'b0;
 
   always @(posedge apb_clk) begin
     apb_shadow2 <= apb_shadow1;
@@ -624,7 +645,7 @@ module l2_prefetch_tb;
   end
 
   always @(negedge apb_clk) begin
-    if (apb_monitor && !apb_shadow2 && apb_pready !== 1'b0) fail("apb_pready high while the APB domain is in reset");
+    if (apb_outputs_defined && !apb_shadow2 && apb_pready !== 1'b0) fail("apb_pready high while the APB domain is in reset");
   end
 
   // core clock steps, landing a quarter period after the rising edge
@@ -946,7 +967,6 @@ module l2_prefetch_tb;
     shadow_control = 2'b11;
     shadow_watermark = 6'd24;
     repeat (4) @(posedge apb_clk);
-    apb_monitor = 1'b1;
     @(negedge apb_clk);
     apb_rst_n = 1'b1;
     while (!apb_shadow2) @(negedge apb_clk);
@@ -1113,6 +1133,14 @@ module l2_prefetch_tb;
   task automatic push_idle(int cycles);
     demand_item_t item;
     item.valid = 1'b0;
+    item.line = '0;
+    item.pc_hash = '0;
+    item.hit = 1'b0;
+    item.hit_prefetched = 1'b0;
+    item.fill_latency = '0;
+    item.mshr_id = '0;
+    item.mshr_alloc = 1'b0;
+    item.fill_delay = -1;
     repeat (cycles) demand_script.push_back(item);
   endtask
 
@@ -1899,7 +1927,6 @@ module l2_prefetch_tb;
     real clock_period;
     clock_period = 1.0;
     void'($value$plusargs("period_ns=%f", clock_period));
-    clk = 1'b0;
     forever begin
       #(clock_period * 0.5ns);
       clk = ~clk;
@@ -1907,7 +1934,6 @@ module l2_prefetch_tb;
   end
 
   initial begin
-    apb_clk = 1'b0;
     #(3.7ns);
     forever begin
       #(5ns);
@@ -1938,8 +1964,27 @@ module l2_prefetch_tb;
     apb_rst_n = 1'b0;
     scan_en = 1'b0;
     scan_in = 16'd0;
+    dmd_valid = 1'b0;
+    dmd_line_addr = '0;
+    dmd_pc_hash = '0;
+    dmd_hit = 1'b0;
+    dmd_hit_prefetched = 1'b0;
+    dmd_fill_latency = '0;
+    dmd_mshr_id = '0;
+    dmd_mshr_alloc = 1'b0;
+    fill_valid = 1'b0;
+    fill_mshr_id = '0;
+    mshr_occupancy = '0;
+    pf_ready = 1'b0;
     apb_psel = 1'b0;
     apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = '0;
+    apb_pwdata = '0;
+    control_load = 1'b0;
+    control_issue_enable = 1'b0;
+    control_learn_enable = 1'b0;
+    control_watermark = '0;
     default_traffic();
 
     case (test_name)
