@@ -1,0 +1,16 @@
+name,figure,value
+l2_prefetch,bench_fill_searches_per_cycle,1
+l2_prefetch,bench_prefetch_latency_cycles,5
+l2_prefetch,cell_area_um2,6734.46
+l2_prefetch,core_area_um2,16854.3
+l2_prefetch,die_area_um2,16953.8
+l2_prefetch,excepted_endpoints,324
+l2_prefetch,exceptions,8
+l2_prefetch,hold_slack_ns,0.001409
+l2_prefetch,max_delays_ns,1
+l2_prefetch,period_ns,1
+l2_prefetch,power_mw,190.89
+l2_prefetch,setup_slack_ns,0.009037
+l2_prefetch,synth_cells,38858
+l2_prefetch,timed_endpoints,34564
+l2_prefetch,wire_length_um,273389
