@@ -31,8 +31,9 @@ fix and the run that covers it, marked planned where it has not been run. The te
      - high
      - ``pf_ready`` drives the output register's load enable and the queue's
        read pointer directly, within its 450 ps budget.
-     - ``test=random_ready`` (passes), placed timing of the ``pf_ready``
-       paths (met at placement, run place-20)
+     - ``test=random_ready`` (passes), timing of the ``pf_ready`` paths
+       (met at placement, run place-20, and at sign-off on the routed
+       design, run full-2)
    * - R3
      - Two PCs that share a delta index alternate, each search restarts the
        entry, and neither ever leaves state none or prefetches.
@@ -66,7 +67,8 @@ fix and the run that covers it, marked planned where it has not been run. The te
        the scan ports 400 ps in ``func``, and the resets reach only their
        synchronizers under a bound with a written reason.
      - ``signoff run --early`` in both modes (passes in CI on the placed
-       database)
+       database), and the whole run's ``constrained`` and ``slack`` in both
+       modes (pass, run full-2)
    * - R7
      - With regions by thirds, the issue stage, filter and queue sit at 83%
        local density while the west third is 17% full, and at 18 ways the
@@ -85,8 +87,8 @@ fix and the run that covers it, marked planned where it has not been run. The te
      - The lookup is registered at edge 3 and the admission at edge 4, a
        lookup also compares with the previous demand's admitted
        candidates, and SLVT is allowed there within the 25% cap.
-     - ``test=filter`` (passes), placed timing at SS of the filter stages
-       (met at placement, run place-20)
+     - ``test=filter`` (passes), timing at SS of the filter stages (met at
+       placement, run place-20, and at sign-off, run full-2)
    * - R9
      - A 4 um channel between a facing pair of history macros carries 214
        nets against about 176 tracks, and in the south row the read data
@@ -95,7 +97,8 @@ fix and the run that covers it, marked planned where it has not been run. The te
      - Channels of 8 um, the north row R0 and MY and the south row MX and
        R180, so the read data faces each channel's mouth.
      - global-route overflow and congestion map at the history rows
-       (no overflow in runs place-20 and route-20)
+       (no overflow in runs place-20, route-20 and full-2, and no router
+       violation in full-2)
    * - S1
      - Without a stage before the merge, the matches against copy A fall in
        the loop. Two back-to-back searches of one PC that both find the new

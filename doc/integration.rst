@@ -63,14 +63,24 @@ M8 and M9 carry only the supply mesh. The M9 straps (1.6 um wide, 5.4 um
 pitch) are the block's VDD and VSS pins, and the chip grid must land on
 them.
 
+The block's own static IR drop, with the M9 pins held at the ideal supply, is
+1.90% (12.0 mV) at SS in run full-2. It is an estimate, and a pessimistic
+one, because the macros draw what their typical Liberty states (about 7 mW
+for each history macro and 8 mW for each delta macro), well above the
+1.5 mW and 2.5 mW that the specification gives them. The chip grid's drop down to these pins
+adds to it, so the chip's share is what remains of the 3% limit.
+
 Clocks and resets
 =================
 
 ``clk`` and ``apb_clk`` are asynchronous. The block's tree reaches every
 flop and the ``rclk`` and ``wclk`` pins of all 24 macros from the ``clk``
-pin, so the L2 integration needs only the insertion delay of the block
-(given with the clock report of the routed run in ``runs/``) to balance its
-port registers against the block's.
+pin, so the L2 integration needs only the block's insertion delay to
+balance its port registers against the block's. In the routed design of run
+full-2 the register clock pins arrive at 245.6 to 306.7 ps at SS (late, with
+5% OCV) and sign-off's mean latency at the registers is 264.8 ps at SS and
+168.5 ps at FF. The arrival at every macro's ``rclk`` and ``wclk`` is listed
+in the macro clock arrival record under ``runs/``.
 
 Both resets are asynchronous at the pin and synchronized inside in two
 stages, so a reset pulse must last at least two cycles of its own clock.

@@ -60,3 +60,55 @@ more of M2 and M3 in global routing (a higher adjustment there and a lower
 one on M4 to M6), so that the detailed router starts from fewer markers, and
 judge the change at global route by the layer usage and the iteration-0
 count.
+
+The next ``make route`` (route-4) ran to zero violations after its eleventh
+iteration, but its database was lost: ``flow/route.tcl`` was edited while
+the run was reading it, OpenROAD reads a script as it goes, and the tail
+failed with ``can not find channel named "file4"`` before ``write_db``. No
+script is edited while a stage reads it since then.
+
+Second detailed route (full-1)
+==============================
+
+Global routing was tried with three layer adjustments on the same clock-tree
+database, global route only, 23 s each. Demand in thousands of edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - adjustment
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - wire (mm)
+   * - 0.25 on every layer
+     - 142.8
+     - 193.4
+     - 81.5
+     - 39.6
+     - 21.7
+     - 355.4
+   * - M2 0.5, M3 0.4
+     - 109.8
+     - 169.4
+     - 108.1
+     - 63.7
+     - 27.4
+     - 356.8
+   * - M2 0.6, M3 0.5, M4 0.3, 0.2 above
+     - 86.5
+     - 155.4
+     - 120.0
+     - 76.1
+     - 37.8
+     - 357.0
+
+The last was taken. It moves two fifths of the M2 demand up for 0.5% more
+wire. With it the global route with repair ended at setup WNS -0.4 ps and
+hold +5.0 ps at FF, no overflow, and the detailed router started from
+11,506 markers after the first pass (14,095 before), reached 52 after the
+fourth iteration and zero after the eleventh, in 113 minutes at eight
+threads. The routed design went on to GDS and the first whole sign-off run
+(`sign-off <signoff.rst>`_).

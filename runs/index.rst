@@ -99,3 +99,63 @@ figure.
      - 39 router markers
      - -
      - `detailed route <detailed_route.rst>`_
+   * - full-1 (clock tree)
+     - 20
+     - clock tree, commit ``09e385d``
+     - +0.5
+     - 0
+     - +3.4
+     - -
+     - -
+     - 6,711 (cells only)
+     - `sign-off <signoff.rst>`_
+   * - full-1 (global route)
+     - 20
+     - global route with repair, M2 0.6, M3 0.5, M4 0.3, 0.2 above
+     - -0.4
+     - -0.4
+     - +5.0
+     - 0
+     - -
+     - 6,734 (cells only)
+     - `detailed route <detailed_route.rst>`_
+   * - full-1 (routed)
+     - 20
+     - detailed route, fill, GDS, views, whole sign-off
+     - +8.2 (sign-off, func)
+     - 0
+     - +0.5 (sign-off)
+     - 0
+     - 0 router, 4 M4.S.1, 6 shorts
+     - 10,009 (design area)
+     - `sign-off <signoff.rst>`_
+   * - full-2 (clock tree)
+     - 20
+     - clock tree, commit ``0782aff``
+     - +0.1
+     - 0
+     - +4.9
+     - -
+     - -
+     - 6,706 (cells only)
+     - `sign-off <signoff.rst>`_
+   * - full-2 (global route)
+     - 20
+     - global route with repair
+     - +0.3
+     - 0
+     - +4.7
+     - 0
+     - -
+     - 6,732 (cells only)
+     - `sign-off <signoff.rst>`_
+   * - full-2 (routed)
+     - 20
+     - detailed route, fill, GDS, views, whole sign-off: SIGNOFF PASS
+     - +9.0 (sign-off, func)
+     - 0
+     - +1.4 (sign-off)
+     - 0
+     - 0
+     - 9,998 (design area)
+     - `sign-off <signoff.rst>`_

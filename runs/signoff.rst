@@ -1,0 +1,163 @@
+===================
+Whole sign-off runs
+===================
+
+full-1: the first routed design
+===============================
+
+The first design taken to GDS (run full-1) came from ``make route final
+views`` at commit ``09e385d`` with the global-route layer adjustments of the
+second detailed route (M2 0.6, M3 0.5, M4 0.3, 0.2 above). Global routing
+with repair ended at setup WNS -0.4 ps at SS and hold +5.0 ps at FF with no
+overflow. The detailed router reached zero violations after its eleventh
+iteration in 113 minutes at eight threads, with 11,506 markers after the
+first pass, against 14,095 with the stock adjustment of 0.25.
+
+``signoff run signoff/l2_prefetch.toml --out build/signoff/full -j 8`` took
+about 11 minutes and ended with ``SIGNOFF FAIL``: 20 checks passed and nine
+failed.
+
+.. code-block:: text
+
+   FAIL  structure    fail unread_input: 28 unread inputs not listed under [[allow]]
+   FAIL  electrical   fail slew/func/SS: 5 pins over; worst u_request_filter/g_entry[22].u_gate.gate_cell/SE 0.3219 ns (at most 0.32)
+   FAIL  slack        fail setup/shift/SS: -3.3932 ns (at least 0), scan_in[15] to u_apb_reset_sync.sync_stage1$_DFF_P_/SI
+   FAIL  crossings    fail unlisted/func: 146 crossings with no [[crossing]] entry
+   FAIL  lvs          fail shorts: 1 shorts: VSS to mshr_occupancy[4] to pf_line_addr[12] to pf_line_addr[19]
+   FAIL  routing      fail shorts: 6 shorts: VSS to mshr_occupancy[4] on M4 at 183.950 22.953 um, ...
+   FAIL  drc          fail rule/M4.S.1: 4 of 'Min. vertical spacing between M4 : 24nm' at (183.95, 58.08) ...
+   FAIL  gatesim      fail synth/test=workload: fails from seed1, seed2, ones: BENCH FAIL test=workload cycle=1 prefetch 3bc6eb33a2c3 outside the page of every demand
+   ERROR record       error run: runs/signoff.csv has no row for l2_prefetch
+
+Setup held at every corner in ``func`` (+8.2 ps at SS), hold at FF was
++0.5 ps, static IR drop 2.12% (13.4 mV), clock skew 45.7 ps and the mean
+clock latency at SS 280.4 ps. Equivalence, the RTL comparison, coverage,
+mutants, the power grid and IR drop passed.
+
+Causes and fixes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - cause
+     - fix
+   * - routing, lvs, drc
+     - the last M5 supply pair stood at x = 183.84 um, and its rail vias
+       put M4 on six east pins, which end 0.192 um inside the die edge
+     - M5 core straps centred on the die with 1 um clear of both sides
+       (``flow/pdn.tcl``)
+   * - electrical
+     - ``scan_en`` reached five clock gates' SE pins at 0.322 ns after
+       extraction, where the estimates had passed
+     - slews repaired 10% inside the limit after the tree and at global
+       route
+   * - slack (shift only)
+     - ``scan_in[15]`` and ``scan_out[15]`` belong to the ``apb_clk`` chain
+       but were timed against ``clk``
+     - both timed against ``apb_clk`` in both modes
+   * - crossings, structure
+     - no ``[[crossing]]`` and ``[[allow]]`` entries yet
+     - six synchroniser levels, three qualified crossings and the two reset
+       pins listed; the unread APB bits listed with their reason
+   * - gatesim
+     - the testbench judged the prefetch port before the power-up reset had
+       passed the synchronizer, while the netlist's flops held random values
+     - outputs of a domain judged only after its reset pin has been low for
+       three of its clock edges
+   * - record
+     - no recorded run yet
+     - the release run is recorded
+
+The same database was checked again with the corrected configuration and
+testbench: structure, crossings, slack (36 of 36 items) and gatesim (22 of
+22) passed, and only routing, lvs, drc, electrical and record still failed,
+all of them from the layout.
+
+The project's clock report on the routed full-1 database with its extracted
+parasitics gave a flop skew of 48.2 ps, 60.9 ps with the macro clock pins,
+insertion delay of 261.6 to 322.4 ps at SS, and hold buffers at 4.61% of the
+cell area. The earlier figure of 196 to 254 ps came from placement estimates
+on the clock-tree database and is superseded. Its 90 ps difference from the
+stage report was not traced.
+
+full-2: signed off
+==================
+
+Run full-2 rebuilt the level from the floorplan with the fixes above (flow of
+commit ``0782aff``). The clock tree ended at setup WNS +0.1 ps and hold
++4.9 ps at FF, with flop arrivals of 264.4 to 319.9 ps and macro clock pins
+at 260.0 to 322.2 ps at SS (stage report, estimated parasitics). Global
+routing with repair went from setup WNS -31.9 ps to +0.3 ps and from hold
+-11.1 ps to +4.7 ps at FF, without overflow, ending at 44,264 cells with
+4.78% of the cell area in hold buffers. Detailed routing on twelve threads
+went 11,503, 1,350, 783, 14 and 0 violations over its first five iterations,
+in 67 minutes.
+
+``signoff run signoff/l2_prefetch.toml --record --out build/signoff/full
+-j 8`` took 12 minutes:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 138 s
+   PASS  slack        36 of 36 items passed, 140 s
+   PASS  crossings    7 of 7 items passed, 156 s
+   PASS  lvs          7 of 7 items passed, 176 s
+   PASS  routing      6 of 6 items passed, 605 s
+   PASS  gatesim      22 of 22 items passed, 641 s
+   PASS  drc          3 of 3 items passed, 670 s
+   PASS  ir           2 of 2 items passed, 686 s
+   SIGNOFF PASS l2_prefetch: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - full-1
+     - full-2
+   * - setup slack at SS, ``func``
+     - +8.2 ps
+     - +9.0 ps
+   * - setup slack at SS, ``shift``
+     - -3,393 ps
+     - +572 ps
+   * - hold slack at FF
+     - +0.5 ps
+     - +1.4 ps
+   * - pins over the slew limit
+     - 5 at SS, 7 at FF
+     - 0
+   * - shorts, DRC markers
+     - 6, 4
+     - 0, 0
+   * - clock skew, sign-off
+     - 45.7 ps
+     - 56.8 ps
+   * - mean clock latency at SS, sign-off
+     - 280.4 ps
+     - 264.8 ps
+   * - static IR drop (estimate)
+     - 2.12%
+     - 1.90% (12.0 mV)
+   * - power at SS (estimate)
+     - 190.9 mW
+     - 190.9 mW
+   * - verdict
+     - SIGNOFF FAIL
+     - SIGNOFF PASS
+
+The project's own scripts on the same database all pass: flop skew 61.1 ps
+including the macro clock pins, insertion delay 245.6 to 306.7 ps, hold
+buffers 4.77% of the cell area (clock report on the extracted parasitics),
+SLVT 3.1% of the cells, 51.9% starting utilization, the floorplan and scan
+check, the scan shift simulation through all 16 chains of the routed
+netlist, and the four-state reset simulation. The macro clock arrivals are
+in `macro clock arrivals <clock_arrivals.rst>`_.
+
+The power figure and the IR drop count the macros at what their typical
+Liberty states, about 7 mW for each history macro and 8 mW for each delta
+macro (172 mW of the 191 mW), well above the 1.5 mW and 2.5 mW of the
+specification, so both are estimates and the drop is pessimistic. The DRC deck ran on 38 of the die's 190 windows, as
+sign-off draws them, and left 26,764 markers in rules that stock blocks
+break too, which it does not judge.

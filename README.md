@@ -2,32 +2,40 @@
 
 `l2_prefetch` is the L2 timely-delta prefetch engine of a 128-core server chip, one instance beside each private L2. It watches the demand accesses of the L2 tag pipeline, learns for every load PC the line deltas that would have brought a line in early enough to hide the measured fill latency, and issues prefetches for those deltas into the L2 or the LLC. It is one flat ASAP7 block at 1.0 GHz with 20 history macros (`fakeregfile_32x46`) and four delta-table macros (`fakeregfile_128x64`). The behaviour is specified in `doc/specification.rst` and the ports and registers in `doc/interface.rst`.
 
-![placed layout](runs/placement_layout.png)
+![routed layout](runs/routed_layout.png)
 
-The picture is the placed design (run place-20 in `runs/`): history rows along the north and south edges, the delta macros in a column at x = 102 to 118 um, the issue stage, filter and queue to the east.
+The picture is the routed design of run full-2 (macros and signal wiring on M2 to M7): history rows along the north and south edges, the delta macros in a column at x = 102 to 118 um, the issue stage, filter and queue to the east, demand and fill pins on the west edge and prefetch pins on the east edge.
 
 ## Status
 
-The block is not signed off. The RTL, the reference model and the testbench are complete at full size, and the flow reaches placement on the designed floorplan in CI. Outside CI the clock tree and global routing have been run on the 20-way design, and the first detailed route had come down to 39 router violations, all on M3 and M4, when work stopped, so no routed GDS and no whole sign-off run exist yet. The RTL is not frozen. What a whole run finds open will be listed in `signoff/pending`.
+The block is signed off. `signoff run signoff/l2_prefetch.toml`, run whole on the routed design of run full-2 in both modes (`func`, `shift`) at every corner, ends with `SIGNOFF PASS` (28 checks passed, five not applicable), and the project's own scripts pass on the same database. Figures that rest on the macros' typical-only timing and power views are estimates. `signoff/pending` and `tb/pending` are empty, because nothing is open.
 
-| target | specification | measured | run, commit |
+The RTL is frozen at commit `b1ff01e`, the last commit that changes `rtl/`. From then on an RTL change needs a reason from a report, a review or a failing test. The outline was fixed at the freeze: the die is 184.14 x 92.07 um (16,954 um2) and the core, one row inside the die at the north and south edges, is 184.14 x 91.53 um (16,854 um2), at 51.9% starting utilization.
+
+Run full-2 is the flow of commit `0782aff` (floorplan to views) with the sign-off configuration and testbench of commit `538175a`; runs are listed in `runs/index.rst`.
+
+| target | specification | measured | run |
 |---|---|---|---|
 | fill searches per cycle | at least 1 | 1.000 | bench `test=workload` |
 | demand to first prefetch, no contention | at most 6 cycles | 5 | bench `test=workload` |
-| history ways | 12 to 20, nearest 50,000 cells | 20 (38,858 cells) | synth-20 |
-| outline | 2:1 at 52% starting utilization | 184.14 x 92.07 um, 51.9% | place-20 |
-| setup at SS, 1.0 ns | slack at least 0 | +9.1 ps, ideal clocks, placed | place-20 |
-| global-route overflow | none | 0 | place-20 |
-| SLVT share of cells | at most 25% | 0% (placed) | place-20 |
-| setup at SS after the clock tree and global routing | slack at least 0 | -23.9 ps (TNS -426 ps), estimated parasitics | route-20 global route |
-| skew, flop to flop and flop to macro | at most 80 ps | 58.2 ps, estimated parasitics (`make clock-report`) | cts-20 |
-| insertion delay | at most 350 ps | 254 ps (`make clock-report`); the stage report reads 339 ps, see `runs/clock_tree.rst` | cts-20 |
-| static IR drop | at most 3% per rail | not yet measured by sign-off | |
-| sign-off | SIGNOFF PASS | lock, design, bench, mutants, coverage pass; `--early` passes placement, sdc, constrained and exceptions | CI |
+| history ways | 12 to 20, nearest 50,000 cells | 20 (38,858 cells at synthesis) | synth-20 |
+| outline | 2:1 at 52% starting utilization | 184.14 x 92.07 um, 16,954 um2, 51.9% | fixed at RTL freeze |
+| setup at SS, 1.0 GHz | slack at least 0 | +9.0 ps (`func`), +572 ps (`shift`), extracted, 5% OCV | full-2, sign-off |
+| hold at FF and SS | slack at least 0 | +1.4 ps at FF, +10.5 ps at SS | full-2, sign-off |
+| skew, flop to flop and flop to macro clock pin | at most 80 ps | 61.1 ps (own script, SS); sign-off's clock skew 56.8 ps | full-2 |
+| insertion delay | at most 350 ps | 245.6 to 306.7 ps at SS (own script); sign-off's mean 264.8 ps | full-2 |
+| hold buffers | at most 10% of cell area | 4.77% (4,389 cells) | full-2, own script |
+| SLVT share of cells | at most 25% | 3.1% (1,363 of 44,312) | full-2, own script |
+| static IR drop | at most 3% per rail | 1.90% (12.0 mV), estimate | full-2, sign-off |
+| routing | M1 to M7, a third of M7 free | 0 router violations, DRC and LVS pass | full-2, sign-off |
+| power at SS, workload activity | | 190.9 mW, estimate | full-2, sign-off |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS | full-2 |
+
+The macro clock arrivals for integration are in `runs/clock_arrivals.rst`, and the hand-off views in `doc/integration.rst`.
 
 ## Verification
 
-The reference model (`model/`) and the testbench (`tb/`) were written from the specification, apart from the RTL. The model predicts the prefetch stream, the handshake readies and the counters every cycle, and the testbench compares them in eleven runs that are listed, with what each covers, in `doc/design_review.rst` and in the testbench itself. All runs pass in about 1.6 s of simulation. Coverage is 100% of lines and branches. Sign-off's mutant check passes: in five draws (the default and seeds 1 to 4) 28 to 30 of 30 general mutants and 18 to 20 of 20 control mutants are caught.
+The reference model (`model/`) and the testbench (`tb/`) were written from the specification, apart from the RTL. The model predicts the prefetch stream, the handshake readies and the counters every cycle, and the testbench compares them in eleven runs that are listed, with what each covers, in `doc/design_review.rst` and in the testbench itself. All runs pass in about 1.6 s of simulation. Coverage is 100% of lines and branches. Sign-off's mutant check passes: in five draws (the default and seeds 1 to 4) 28 to 30 of 30 general mutants and 18 to 20 of 20 control mutants were caught, and 29 of 30 and 18 of 20 in the default draw of run full-2. The same eleven runs pass on the synthesized and on the routed netlist, each from three random starts and from all ones (sign-off's gatesim, run full-2). A domain's outputs are judged once its reset pin has been low for three edges of its clock, because a netlist starts with random flop values and the synchronous reset acts only after the two synchronizer stages.
 
 These survivors were analysed and change nothing at the ports under legal stimulus, so no test can catch them:
 
@@ -42,7 +50,9 @@ These survivors were analysed and change nothing at the ports under legal stimul
 | an empty slot written with coverage 1 | an empty slot's coverage affects no victim choice and no state |
 | counter bit 26 stuck at 0 | the counter must reach 2^26 events, which no run of the bench's length does |
 
-Known weaknesses of the testbench: the clock crossings are checked through behaviour at the bounds, with one or two `clk` cycles of slack, and controls change only while traffic is idle; `pf_line_addr` and `pf_target` are not checked while `pf_valid` is low; the 16-bit time wraps only in one directed case and the 12-bit latency never saturates; the victim test covers only searches that are not back to back, and the new-delta pick test uses two-delta patterns only. Gate-level simulation has not been run yet.
+Known weaknesses of the testbench: the clock crossings are checked through behaviour at the bounds, with one or two `clk` cycles of slack, and controls change only while traffic is idle; `pf_line_addr` and `pf_target` are not checked while `pf_valid` is low; the 16-bit time wraps only in one directed case and the 12-bit latency never saturates; the victim test covers only searches that are not back to back, and the new-delta pick test uses two-delta patterns only.
+
+The project's own simulations on run full-2: the scan shift simulation passes through all 16 chains of the routed netlist (556 shift cycles), and the four-state reset simulation in Icarus finds no control output unknown after reset.
 
 ## Test command
 
@@ -62,7 +72,7 @@ The project needs the machine's `signoff` command (the sign-off), OpenROAD and O
 | `macros/` | behavioural models of the two macros with the kit LEF's pin names |
 | `model/`, `tb/` | reference model and self-checking testbench (eleven runs) |
 | `constraints/` | SDC of the `func` and `shift` modes, by clock and interface |
-| `flow/` | ORFS synthesis configuration and the Tcl stages: floorplan, pins, macros, power grid, scan swap, placement, scan stitching |
+| `flow/` | ORFS synthesis configuration and the Tcl stages: floorplan, pins, macros, power grid, scan swap, placement, scan stitching, clock tree, routing, finishing, views |
 | `scripts/` | the project's own checks: floorplan and scan rules, clock report, SLVT share, utilization, scan shift and four-state reset simulations |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification, interface, design review |
@@ -80,6 +90,8 @@ The project needs the machine's `signoff` command (the sign-off), OpenROAD and O
 | `make check-floorplan`, `make check-place` | the floorplan and placed-design gates |
 | `make scan-sim`, `make reset-sim` | scan shift through every chain, four-state reset simulation |
 | `make clock-report`, `make cell-mix`, `make utilization` | skew, insertion, hold-buffer share and macro clock arrivals; SLVT share; utilization |
-| `make pictures` | the reduced pictures under `runs/` |
+| `make cts route final views` | clock tree, routing, fill and GDS, and the hand-off views, each stage saving its database |
+| `make signoff` | the level from an empty `build/` to GDS and views, then the whole `signoff run` and every own script on the final database |
+| `make pictures`, `make routed-picture` | the reduced pictures under `runs/` |
 
 `build/` is a link to a folder outside the checkout, made by hand and never committed.
