@@ -8,7 +8,7 @@ The picture is the routed design of run full-2 (macros and signal wiring on M2 t
 
 ## Status
 
-The block is signed off. `signoff run signoff/l2_prefetch.toml`, run whole on the routed design of run full-2 in both modes (`func`, `shift`) at every corner, ends with `SIGNOFF PASS` (28 checks passed, five not applicable), and the project's own scripts pass on the same database. Figures that rest on the macros' typical-only timing and power views are estimates. `signoff/pending` and `tb/pending` are empty, because nothing is open.
+The block is signed off. `signoff run signoff/l2_prefetch.toml`, run whole on the routed design of run full-2 in both modes (`func`, `shift`) at every corner, ends with `SIGNOFF PASS` (28 checks passed, five not applicable), and the project's own scripts pass on the same database. Figures that rest on the macros' typical-only timing and power views are estimates. There is no `signoff/pending` or `tb/pending`, because nothing is open.
 
 The RTL is frozen at commit `b1ff01e`, the last commit that changes `rtl/`. From then on an RTL change needs a reason from a report, a review or a failing test. The outline was fixed at the freeze: the die is 184.14 x 92.07 um (16,954 um2) and the core, one row inside the die at the north and south edges, is 184.14 x 91.53 um (16,854 um2), at 51.9% starting utilization.
 
