@@ -158,6 +158,8 @@ in `macro clock arrivals <clock_arrivals.rst>`_.
 The power figure and the IR drop count the macros at what their typical
 Liberty states, about 7 mW for each history macro and 8 mW for each delta
 macro (172 mW of the 191 mW), well above the 1.5 mW and 2.5 mW of the
-specification, so both are estimates and the drop is pessimistic. The DRC deck ran on 38 of the die's 190 windows, as
-sign-off draws them, and left 26,764 markers in rules that stock blocks
-break too, which it does not judge.
+specification, so both are estimates and the drop is pessimistic. The DRC deck runs on 38 of the die's 190 windows, which
+sign-off draws by a seed. It passed in the whole run and again with seeds 1
+to 4 (``signoff run ... --only drc --seed N``), five draws of 38 windows
+each, which need not cover every window. Each draw left 26,764 to 27,881
+markers in rules that stock blocks break too, which it does not judge.
