@@ -159,3 +159,13 @@ figure.
      - 0
      - 9,998 (design area)
      - `sign-off <signoff.rst>`_
+   * - full-3 (clean build)
+     - 20
+     - ``make signoff`` on a fresh clone of commit ``9232884``: synthesis to GDS, views, whole sign-off and own scripts
+     - +9.0 (sign-off, func)
+     - 0
+     - +1.4 (sign-off)
+     - 0
+     - 0
+     - 9,998 (design area)
+     - `sign-off <signoff.rst>`_

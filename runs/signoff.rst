@@ -163,3 +163,28 @@ sign-off draws by a seed. It passed in the whole run and again with seeds 1
 to 4 (``signoff run ... --only drc --seed N``), five draws of 38 windows
 each, which need not cover every window. Each draw left 26,764 to 27,881
 markers in rules that stock blocks break too, which it does not judge.
+
+full-3: one clean build
+=======================
+
+``make signoff`` ran on a fresh clone of commit ``9232884`` with an empty
+``build/``, from synthesis to GDS and views (about 100 minutes, most of it
+detailed routing on twelve threads), then the whole sign-off and every own
+script. The synthesized netlist, the routed DEF and the final netlist are
+identical to run full-2 (same checksums), and the run ended:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS l2_prefetch: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   clock report: all passed
+   PASS slvt_share: 3.1% (1363 of 44312 cells), limit 25%
+   PASS utilization: 51.9% of 16854 um2 core (cells 5589 um2, macros 3166 um2), target 52% within 1
+   floorplan check: all passed
+   scan_sim: PASS 16 chains, 556 shift cycles
+   reset_sim: PASS no output unknown after 6 apb_clk cycles of reset
+   signoff: every step passed
+
+The lock check was not applicable there, because the clone stood outside
+the folder that holds the locked limits. It passes in the working copy
+(runs full-1 and full-2).

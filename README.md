@@ -12,7 +12,7 @@ The block is signed off. `signoff run signoff/l2_prefetch.toml`, run whole on th
 
 The RTL is frozen at commit `b1ff01e`, the last commit that changes `rtl/`. From then on an RTL change needs a reason from a report, a review or a failing test. The outline was fixed at the freeze: the die is 184.14 x 92.07 um (16,954 um2) and the core, one row inside the die at the north and south edges, is 184.14 x 91.53 um (16,854 um2), at 51.9% starting utilization.
 
-Run full-2 is the flow of commit `0782aff` (floorplan to views) with the sign-off configuration and testbench of commit `538175a`; runs are listed in `runs/index.rst`.
+Run full-2 is the flow of commit `0782aff` (floorplan to views) with the sign-off configuration and testbench of commit `538175a`. One clean build (`make signoff` on a fresh clone of commit `9232884`, run full-3) reproduced the same netlists and routed DEF, checksum for checksum, and ended with `SIGNOFF PASS` and every own script passing. Runs are listed in `runs/index.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
