@@ -269,10 +269,14 @@ $(FINAL_GDS): $(ECO) flow/finish.tcl $(COMMON_FLOW)
 $(FINAL): $(FINAL_GDS)
 	@test -f $@
 
-# one session a corner for the SPEF and timing model, and one a mode for the constraints,
-# which read the slow corner's SPEF
-build/views/l2_prefetch_%.lib: $(FINAL_GDS) flow/views.tcl $(CONSTRAINTS)
+# one session a corner for the SPEF, two for the timing model (paths of the flat block, then
+# the drivers' delays at the model's pins), and one a mode for the constraints, which read the
+# slow corner's SPEF
+build/views/l2_prefetch_%.lib: $(FINAL_GDS) flow/views.tcl flow/timing_model.tcl flow/timing_model_pins.tcl flow/model_wrapper.tcl $(COMMON_FLOW) $(CONSTRAINTS)
 	$(call run_stage,views-$*,build/views/views_$*.log,VIEW_CORNER=$* openroad -exit -threads $(PNR_THREADS) flow/views.tcl)
+	$(call run_stage,model-$*,build/views/model_$*.log,VIEW_CORNER=$* openroad -exit -threads $(PNR_THREADS) flow/timing_model.tcl)
+	$(call run_stage,model-pins-$*,build/views/model_pins_$*.log,VIEW_CORNER=$* sta -no_splash -exit -threads $(THREADS) flow/timing_model_pins.tcl)
+	@grep -h "^timing model" build/views/model_$*.log build/views/model_pins_$*.log
 
 build/views/l2_prefetch_%.sdc: build/views/l2_prefetch_ss.lib flow/views.tcl $(CONSTRAINTS)
 	$(call run_stage,views-$*,build/views/views_$*.log,VIEW_MODE=$* openroad -exit -threads $(PNR_THREADS) flow/views.tcl)
@@ -296,7 +300,7 @@ check-abstract: scripts/check_abstract.py
 	$(call run_stage,check-abstract,build/checks/check_abstract.log,python3 scripts/check_abstract.py)
 	@grep -E "^(PASS|FAIL|abstract check)" build/checks/check_abstract.log
 
-check-model: scripts/check_model.tcl
+check-model: scripts/check_model.tcl flow/model_wrapper.tcl
 	@mkdir -p $(MODEL_CHECK_DIR)
 	@failed=""; \
 	for corner in $(VIEW_CORNERS); do \

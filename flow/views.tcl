@@ -3,8 +3,9 @@ set final_odb [setting FINAL_ODB build/final/l2_prefetch.odb]
 set views_dir [setting VIEWS_DIR build/views]
 file mkdir $views_dir
 
-# One corner a session, so that each timing model keeps its own clock-to-output delays. The
-# constraints of a mode are written in a session of their own (VIEW_MODE), at the slow corner.
+# One corner a session for the parasitics, which the timing model of that corner reads in a
+# session of its own. The constraints of a mode are written in a session of their own
+# (VIEW_MODE), at the slow corner.
 set view_corner [setting VIEW_CORNER ss]
 set view_mode [setting VIEW_MODE ""]
 set corners [list $view_corner]
@@ -46,25 +47,3 @@ if {$view_mode ne ""} {
 # ASAP7 has one set of extraction rules, so the corners share their parasitics.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $spef
-
-# The driving cell of a clock port would count into every arc of the model.
-read_sdc_without_clock_drivers constraints/func.sdc
-
-# set_load in the constraints holds until the parasitics are read again
-read_spef $spef
-
-report_clock_skew -setup
-report_worst_slack -max
-report_worst_slack -min
-
-set model $views_dir/${design_name}_$view_corner.lib
-write_timing_model -scene $view_corner -library_name ${design_name}_$view_corner \
-  -cell_name $design_name $model.written
-set written [open $model.written]
-set text [read $written]
-close $written
-set output [open $model w]
-puts $output "/* make views: timing model of the routed block at $view_corner, written by write_timing_model */"
-puts -nonewline $output $text
-close $output
-file delete $model.written

@@ -1,4 +1,5 @@
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow common.tcl]
+source [file join [file dirname [file dirname [file normalize [info script]]]] flow model_wrapper.tcl]
 
 set model_step [setting MODEL_STEP flat]
 set model_corner [setting MODEL_CORNER ss]
@@ -161,36 +162,8 @@ if {$model_step eq "model"} {
   }
 
   # wrapper netlist
-  set names {}
-  set declarations {}
-  set connections {}
-  set ports [$cell liberty_port_iterator]
-  while {[$ports has_next]} {
-    set port [$ports next]
-    set name [get_name $port]
-    set range ""
-    if {[$port is_bus]} {
-      set indices {}
-      set bits [$port member_iterator]
-      while {[$bits has_next]} {
-        regexp {\[(\d+)\]$} [get_name [$bits next]] -> index
-        lappend indices $index
-      }
-      $bits finish
-      set range "\[[tcl::mathfunc::max {*}$indices]:[tcl::mathfunc::min {*}$indices]\] "
-    }
-    lappend names $name
-    lappend declarations "  [get_property $port direction] $range$name;"
-    lappend connections "    .$name\($name\)"
-  }
-  $ports finish
   set wrapper $check_dir/wrapper_$model_corner.v
-  set output [open $wrapper w]
-  puts $output "module ${design_name}_wrapper ([join $names {, }]);"
-  puts $output [join $declarations \n]
-  puts $output "  $design_name u_block (\n[join $connections ,\n]\n  );"
-  puts $output "endmodule"
-  close $output
+  write_model_wrapper $cell $wrapper
   read_verilog $wrapper
   link_design ${design_name}_wrapper
 
