@@ -168,6 +168,14 @@ needs = ["build/views/l2_prefetch.lef", "build/final/l2_prefetch.def"]
 release = true
 
 [[fault]]
+name = "model_clock_driver"
+build = "MODEL_CORNER=ss BAD_MODEL=build/views/l2_prefetch_ss.lib openroad -exit -threads 1 tests/cases/model_clock_driver.tcl"
+command = "make check-model VIEW_CORNERS=ss THREADS=1"
+says = "FAIL model_ss"
+needs = ["build/final/l2_prefetch.odb", "build/views/l2_prefetch_ss.spef", "build/views/l2_prefetch_ss.lib"]
+release = true
+
+[[fault]]
 name = "handoff_sdc_faults"
 build = "GOOD_SDC=build/views/l2_prefetch_func.sdc BAD_SDC=build/views/l2_prefetch_func.sdc tclsh tests/cases/handoff_sdc_faults.tcl"
 command = "make check-sdc THREADS=1"
