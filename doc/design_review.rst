@@ -159,10 +159,15 @@ fix and the run that covers it, marked planned where it has not been run. The te
    * - V4
      - The timing models are written with nominal arcs, the data inputs'
        driving cell and load counted in, and without the 5% OCV of the
-       flat block, so their hold slack at the ports reads 10 to 59 ps
-       better than the flat block's at SS and 6 to 28 ps better at FF.
+       flat block, and with only the longest clock-to-output path, so their
+       hold slack at the ports reads 10 to 59 ps better than the flat
+       block's at SS and 6 to 28 ps better at FF.
      - high
-     - Not fixed. The integration notes tell the chip to take port hold
-       from the netlist and SPEF.
-     - ``make check-model`` (fails, listed as open)
-
+     - ``flow/timing_model.tcl`` measures each input's setup and hold
+       margin on the derated flat block and each output's shortest
+       clock-to-output path, and ``flow/timing_model_pins.tcl`` writes those
+       into the model without the drivers' delays at the pins and adds a
+       shortest-path arc to every output.
+     - ``make check-model`` (passes at SS and FF), failing on the model
+       that ``tests/cases/model_clock_driver.tcl`` writes with the clock
+       port's driving cell counted in

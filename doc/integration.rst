@@ -28,7 +28,8 @@ it has just built.
      - ``flow/abstract.tcl``
    * - timing model, SS and FF
      - ``views/l2_prefetch_ss.lib``, ``views/l2_prefetch_ff.lib``
-     - ``flow/views.tcl``, one session a corner
+     - ``flow/timing_model.tcl`` and ``flow/timing_model_pins.tcl``, one
+       session each a corner
    * - constraints, ``func`` and ``shift``
      - ``views/l2_prefetch_func.sdc``, ``views/l2_prefetch_shift.sdc``
      - ``flow/views.tcl``, one session a mode
@@ -109,25 +110,50 @@ arrive 211.4 to 272.5 ps after the ``clk`` pin at SS (late, 5% OCV). The
 arrival at every macro's ``rclk`` and ``wclk`` at SS and FF is listed in the
 macro clock arrival record under ``runs/``.
 
-The timing models carry the tree inside their arcs against ``clk``. A
-clock-to-output arc runs from the pin through the tree to the launching
-register and out, and a setup or hold arc at an input is the data delay
-less the tree delay to the capturing register, so most setup values are
-negative. The tree also appears as ``min_clock_tree_path`` and
-``max_clock_tree_path`` on ``clk``: 191.9 to 259.5 ps at SS and 126.9 to
-179.9 ps at FF, nominal and without a driver on the pin. The chip clocks its
-port registers against the block's mean register latency, which sign-off
-gives as 264.8 ps at SS and 168.5 ps at FF with its port driver counted.
+Timing models
+=============
 
-The models do not agree with the flat block within the project's tolerance
-(``make check-model``, 2 ps or 2% of the slack). ``write_timing_model``
-writes nominal arcs and only the longest clock-to-output path, and the
-models were written with the data inputs' driving cell and load counted in.
-Their port hold slack therefore reads 10 to 59 ps better than the flat
-block's at SS and 6 to 28 ps better at FF, and their setup slack at the
-inputs up to 13 ps worse. Port setup can be taken from the models with that
-margin, but port hold must be taken from the netlist and SPEF, timed flat
-with the chip.
+Each model describes the routed block at one corner as a single Liberty
+cell. Delay arcs are nominal, so the chip's own derates apply to them.
+Setup and hold values at the inputs already hold the block's 5% OCV (late
+data against an early clock for setup, the reverse for hold), because the
+chip's derates of cell and net delays leave check values as they are.
+
+No arc holds a driving cell. The chip's timer adds its own driver's delay
+at each pin, computed into the pin capacitance that the model gives, so the
+models take out the delay of the constraints' driving cell as the timer
+computes it at the model's pin. Whatever the block's wiring adds beyond
+that stays in the arcs.
+
+The clock tree lies inside the arcs against ``clk`` and ``apb_clk``. A
+setup or hold value at an input is the data delay less the tree delay to
+the capturing register, so most setup values are negative. Each output
+has two clock-to-output arcs from the rising edge, both through the tree to
+the launching register and out: the longest path, and a copy shifted to the
+shortest path that carries ``sdf_cond : "shortest_path"``. The condition
+only keeps the two arcs apart, since a timer keeps one of two arcs that
+match in pins, role and conditions. Neither arc has a ``when``, so both
+apply, the longer sets the chip's setup and the shorter its hold. The tree
+itself appears as ``min_clock_tree_path`` and ``max_clock_tree_path`` on
+each clock pin: 199.1 to 268.4 ps from the rising edge of ``clk`` at SS
+and 128.4 to 182.1 ps at FF, nominal, with the block's wire from the pin
+but without a driver. The chip clocks its port registers
+against these, or against the mean register latency that sign-off gives
+(264.8 ps at SS and 168.5 ps at FF, with its port driver counted).
+
+``make check-model`` places each model in a wrapper with the block's
+constraints and compares the worst setup and hold slack of every port
+group with the flat routed block's, within 2 ps or 2% of the flat slack.
+In run full-6 every group passed at both corners. The input groups agree
+to 0.00 ps, and the output groups to within +2.00 ps (setup of the
+``pf_*`` outputs at FF, against a limit of 7.56 ps) and -0.19 ps.
+
+The inputs are exact only for the constraints' driving cell (``BUFx2``).
+Another driver sees the same pin capacitance, but the block's wire
+resistance behind the pin changes its delay there by a few picoseconds
+that the model does not hold. The reset pins keep the nominal check
+values of ``write_timing_model``, since they have no budget in the
+constraints.
 
 Resets
 ======

@@ -189,3 +189,13 @@ figure.
      - 0
      - 9,998 (design area)
      - `sign-off <signoff.rst>`_
+   * - full-6 (clean build)
+     - 20
+     - ``make views`` from an empty ``build/`` at commit ``850a416``: synthesis to GDS with the ECO stage (the same six swaps), views with the completed timing models, ``make check-model`` passing at SS and FF
+     - +9.0 (ECO stage, func)
+     - 0
+     - +1.4 (ECO stage)
+     - 0
+     - 0 (router)
+     - 9,998 (design area)
+     - `timing models <timing_model.rst>`_

@@ -1,6 +1,7 @@
 # A timing model written from the constraints as they stand, with the driving cell kept on
-# clk and apb_clk, so that its delay counts into every arc against those pins. The model check
-# must report the shift at every port group.
+# clk and apb_clk, so that its delay counts into every arc against those pins, and with the
+# nominal checks and single clock-to-output arcs of write_timing_model. The model check must
+# fail at SS.
 source [file join [file dirname [file dirname [file dirname [file normalize [info script]]]]] flow common.tcl]
 set final_odb [setting FINAL_ODB build/final/l2_prefetch.odb]
 set model_corner [setting MODEL_CORNER ss]

@@ -8,7 +8,7 @@ The picture is the routed design of run full-2, unchanged in its layout by the E
 
 ## Status
 
-The block is signed off. The ECO stage of run full-4 took the routed design of run full-2, gave every register file input 5 ps of hold margin beyond the uncertainty with six threshold-voltage swaps and no routing change, and `signoff run signoff/l2_prefetch.toml`, run whole in both modes (`func`, `shift`) at every corner on the result, ends with `SIGNOFF PASS` (29 checks passed, five not applicable). The project's own scripts pass on the same database, except the check of the timing models against the flat block, which is open (see below). Figures that rest on the macros' typical-only timing and power views are estimates.
+The block is signed off. `signoff run signoff/l2_prefetch.toml`, run whole in both modes (`func`, `shift`) at every corner on the routed design after the ECO stage, ends with `SIGNOFF PASS` (runs full-4 and full-5), and the project's own scripts pass on the same database. The timing models agree with the flat block within the project's tolerance at SS and FF (`make check-model`, run full-6). The ECO stage takes the routed design and gives every register file input 5 ps of hold margin beyond the uncertainty with six threshold-voltage swaps and no routing change. Figures that rest on the macros' typical-only timing and power views are estimates.
 
 The RTL is frozen at commit `b1ff01e`, the last commit that changes `rtl/`. From then on an RTL change needs a reason from a report, a review or a failing test. The outline was fixed at the freeze: the die is 184.14 x 92.07 um (16,954 um2, also a goal of the locked limits) and the core, one row inside the die at the north and south edges, is 184.14 x 91.53 um (16,854 um2), at 51.9% starting utilization.
 
@@ -32,11 +32,11 @@ Run full-2 is the flow of commit `0782aff` (floorplan to routing). One clean bui
 | power at SS, workload activity | | 190.9 mW, estimate | full-4, sign-off |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS | full-4 |
 
-Open: the timing models (`views/l2_prefetch_ss.lib`, `views/l2_prefetch_ff.lib`) read port hold 6 to 59 ps better than the flat block, outside the project's tolerance of 2 ps or 2% (`make check-model`, row `check-model` in `signoff/pending`). `write_timing_model` writes nominal arcs and only the longest clock-to-output path. The integration notes tell the chip to take port hold from the netlist and SPEF. Release 1.0 waits for this item.
+Nothing is open in `signoff/pending`, which is therefore absent. The weaknesses that remain are listed under Verification below, and the integration notes give the limits of the timing models (exact at the inputs only for the constraints' driving cell, nominal checks at the reset pins).
 
 ## Hand-off
 
-The abstract, the timing models and the constraints of each mode are committed under `views/` and compared by sign-off with the ones that `make views` rebuilds. The GDS (`build/final/l2_prefetch.gds`), the netlist (`build/final/l2_prefetch.v`) and the parasitics (`build/views/l2_prefetch_ss.spef`, `_ff.spef`) are build products. The abstract leaves the 24 reserved M7 bands open to the chip router. The macro clock arrivals are in `runs/clock_arrivals.rst`, and pins, supply straps, bands, clocks, resets and scan in `doc/integration.rst`.
+The abstract, the timing models and the constraints of each mode are committed under `views/` and compared by sign-off with the ones that `make views` rebuilds. Each timing model is written by `write_timing_model` and completed from the flat block's derated paths (`flow/timing_model.tcl`, `flow/timing_model_pins.tcl`), since the tool alone writes nominal checks and only the longest clock-to-output path (`runs/timing_model.rst`). The GDS (`build/final/l2_prefetch.gds`), the netlist (`build/final/l2_prefetch.v`) and the parasitics (`build/views/l2_prefetch_ss.spef`, `_ff.spef`) are build products. The abstract leaves the 24 reserved M7 bands open to the chip router. The macro clock arrivals are in `runs/clock_arrivals.rst`, and pins, supply straps, bands, clocks, resets and scan in `doc/integration.rst`.
 
 ## Verification
 
