@@ -191,11 +191,11 @@ figure.
      - `sign-off <signoff.rst>`_
    * - full-6 (clean build)
      - 20
-     - ``make views`` from an empty ``build/`` at commit ``850a416``: synthesis to GDS with the ECO stage (the same six swaps), views with the completed timing models, ``make check-model`` passing at SS and FF
-     - +9.0 (ECO stage, func)
+     - ``make views`` from an empty ``build/`` with the flow inputs of commit ``850a416``: synthesis to GDS with the ECO stage (the same six swaps), views with the completed timing models; then ``make signoff`` with ``--release`` at commit ``9d1fd9f`` (release 1.0): SIGNOFF PASS, every fault caught, every own script passing
+     - +9.0 (sign-off, func)
      - 0
-     - +1.4 (ECO stage)
+     - +1.4 (sign-off); register file inputs +6.5
      - 0
-     - 0 (router)
+     - 0
      - 9,998 (design area)
-     - `timing models <timing_model.rst>`_
+     - `timing models <timing_model.rst>`_, `sign-off <signoff.rst>`_

@@ -299,3 +299,62 @@ The testbench of the clone was the earlier one, with eleven runs. The
 twelve runs of commit ``464c483`` then passed sign-off's bench, coverage,
 mutants (29 of 30 and 18 of 20) and gatesim (24 of 24) on the database of
 run full-4, with ``--record``, and the recorded figures did not change.
+
+full-6: release 1.0
+===================
+
+Run full-6 built the level from an empty ``build/`` in a new checkout, with
+the flow inputs of commit ``850a416`` (the completed timing models):
+``make views`` ran synthesis to GDS, the ECO stage and the views. The
+commits up to ``9d1fd9f`` then changed no flow input, only the committed
+views, the documents, the fault list of the sign-off configuration and the
+pending list, which they removed. At ``9d1fd9f``, with a clean working tree
+beside the locked limits, ``make signoff SIGNOFF_FLAGS=--release`` ran the
+whole sign-off with the release bars and every own script on the final
+database. The checkout was not a fresh clone of ``9d1fd9f`` itself, since a
+second build of about four hours would not have ended within the session
+on this machine.
+
+Routing took 9,600 s at twelve threads (4,128 s in run full-5 on another
+machine) and ended with zero router violations after the fourth iteration.
+The ECO stage made the same six swaps as runs full-4 and full-5, the LEF
+abstract and the two constraint files came out equal to the committed ones,
+and every recorded figure equals run full-5's, so ``runs/signoff.csv`` did
+not change. The whole sign-off:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      5 of 5 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 185 s
+   PASS  drc          3 of 3 items passed, 1132 s
+   PASS  gatesim      24 of 24 items passed, 1134 s
+   PASS  mutants      2 of 2 items passed, 1218 s
+   PASS  faults       10 of 10 items passed, 1047 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS l2_prefetch: 31 passed; not applicable: frozen, antenna, levels
+
+Every planted fault was caught, the new one on the timing models included
+(``model_clock_driver``: "the command exited with 2 and printed 'FAIL
+model_ss'"). The own scripts on the same database:
+
+.. code-block:: text
+
+   PASS clk flop_macro_skew: 61.1 ps over 7137 flops and 48 macro clock pins at ss, limit 80
+   PASS clk insertion_delay: 211.4 to 272.5 ps at ss from the clk port pin, limit 350
+   PASS hold_buffer_share: 4.77% of cell area in 4389 cells, limit 10%
+   PASS slvt_share: 3.1% (1363 of 44312 cells), limit 25%
+   floorplan check: all passed
+   scan_sim: PASS 16 chains, 556 shift cycles
+   reset_sim: PASS no output unknown after 6 apb_clk cycles of reset
+   abstract check: 0 failed
+   PASS model_ss: every port group within 2 ps or 2% of the flat slack
+   PASS model_ff: every port group within 2 ps or 2% of the flat slack
+   PASS sdc_shift_ff: self-contained, no warning, slacks as the source constraints
+   macro_pin_hold shift ff worst +6.5 ps at u_search_engine.u_history_store/way[17].u_way.u_sram/u_macro/wmask_in[2] (flop to macro pin), 0 of 2624 timed input pins under +5.0 ps, 32 tied
+   path classes: every path classified
+   signoff: every step passed
+
+Not run in this release: the mutant draws with other seeds (the default
+draw passed), and the counter bit-26 survivor stays as listed in the
+README.

@@ -8,11 +8,11 @@ The picture is the routed design of run full-2, unchanged in its layout by the E
 
 ## Status
 
-The block is signed off. `signoff run signoff/l2_prefetch.toml`, run whole in both modes (`func`, `shift`) at every corner on the routed design after the ECO stage, ends with `SIGNOFF PASS` (runs full-4 and full-5), and the project's own scripts pass on the same database. The timing models agree with the flat block within the project's tolerance at SS and FF (`make check-model`, run full-6). The ECO stage takes the routed design and gives every register file input 5 ps of hold margin beyond the uncertainty with six threshold-voltage swaps and no routing change. Figures that rest on the macros' typical-only timing and power views are estimates.
+The block is signed off, and release 1.0 is commit `9d1fd9f`. Run full-6 built the level from an empty `build/` (flow inputs equal to that commit's), and `make signoff` with `--release` at that commit ended in `SIGNOFF PASS` (31 checks passed, frozen, antenna and levels not applicable), with all ten planted faults caught and every own script passing on the same database, the check of the timing models against the flat block included. The build was made in a new checkout, not in a fresh clone of the release commit, because the commits between change no flow input (`runs/signoff.rst`). The ECO stage takes the routed design and gives every register file input 5 ps of hold margin beyond the uncertainty with six threshold-voltage swaps and no routing change. Figures that rest on the macros' typical-only timing and power views are estimates.
 
 The RTL is frozen at commit `b1ff01e`, the last commit that changes `rtl/`. From then on an RTL change needs a reason from a report, a review or a failing test. The outline was fixed at the freeze: the die is 184.14 x 92.07 um (16,954 um2, also a goal of the locked limits) and the core, one row inside the die at the north and south edges, is 184.14 x 91.53 um (16,854 um2), at 51.9% starting utilization.
 
-Run full-2 is the flow of commit `0782aff` (floorplan to routing). One clean build (`make signoff` on a fresh clone of commit `9232884`, run full-3) reproduced its netlists and routed DEF checksum for checksum. Run full-4 is the ECO stage and views of commit `6135fdb` on that routing. One clean build of commit `b9249af` (run full-5) reproduced the routed database, the final netlist and DEF and all five committed views byte for byte, and ended with `SIGNOFF PASS` (30 checks, lock and rebuilt included). Runs are listed in `runs/index.rst`.
+Run full-2 is the flow of commit `0782aff` (floorplan to routing). One clean build (`make signoff` on a fresh clone of commit `9232884`, run full-3) reproduced its netlists and routed DEF checksum for checksum. Run full-4 is the ECO stage and views of commit `6135fdb` on that routing. One clean build of commit `b9249af` (run full-5) reproduced the routed database, the final netlist and DEF and all five committed views byte for byte, and ended with `SIGNOFF PASS` (30 checks, lock and rebuilt included). Run full-6 (release 1.0) repeated the build with the completed timing models and gave the same swaps and figures. Runs are listed in `runs/index.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -20,17 +20,17 @@ Run full-2 is the flow of commit `0782aff` (floorplan to routing). One clean bui
 | demand to first prefetch, no contention | at most 6 cycles | 5 | bench `test=workload` |
 | history ways | 12 to 20, nearest 50,000 cells | 20 (38,858 cells at synthesis) | synth-20 |
 | outline | 2:1 at 52% starting utilization | 184.14 x 92.07 um, 16,954 um2, 51.9% | fixed at RTL freeze |
-| setup at SS, 1.0 GHz | slack at least 0 | +9.0 ps (`func`), +572 ps (`shift`), extracted, 5% OCV | full-4, sign-off |
-| hold at FF and SS | slack at least 0 | +1.4 ps at FF, +10.5 ps at SS | full-4, sign-off |
-| hold at the register file inputs | 5 ps beyond the uncertainty | +6.5 ps at FF, +65.5 ps at SS, estimate | full-4, `make path-classes` |
-| skew, flop to flop and flop to macro clock pin | at most 80 ps | 61.1 ps (own script, SS); sign-off's clock skew 56.8 ps | full-4 |
-| insertion delay | at most 350 ps | 211.4 to 272.5 ps at SS from the `clk` pin (own script) | full-4 |
-| hold buffers | at most 10% of cell area | 4.77% (4,389 cells) | full-4, own script |
-| SLVT share of cells | at most 25% | 3.1% (1,363 of 44,312) | full-4, own script |
-| static IR drop | at most 3% per rail | 1.90% (12.0 mV), estimate | full-4, sign-off |
-| routing | M1 to M7, a third of M7 free | 0 router violations, DRC and LVS pass, 960 of 2,877 M7 tracks free in the abstract | full-4, sign-off and `make check-abstract` |
-| power at SS, workload activity | | 190.9 mW, estimate | full-4, sign-off |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS | full-4 |
+| setup at SS, 1.0 GHz | slack at least 0 | +9.0 ps (`func`), +572 ps (`shift`), extracted, 5% OCV | full-6, sign-off |
+| hold at FF and SS | slack at least 0 | +1.4 ps at FF, +10.5 ps at SS | full-6, sign-off |
+| hold at the register file inputs | 5 ps beyond the uncertainty | +6.5 ps at FF, +65.5 ps at SS, estimate | full-6, `make path-classes` |
+| skew, flop to flop and flop to macro clock pin | at most 80 ps | 61.1 ps (own script, SS); sign-off's clock skew 56.8 ps | full-6 |
+| insertion delay | at most 350 ps | 211.4 to 272.5 ps at SS from the `clk` pin (own script) | full-6 |
+| hold buffers | at most 10% of cell area | 4.77% (4,389 cells) | full-6, own script |
+| SLVT share of cells | at most 25% | 3.1% (1,363 of 44,312) | full-6, own script |
+| static IR drop | at most 3% per rail | 1.90% (12.0 mV), estimate | full-6, sign-off |
+| routing | M1 to M7, a third of M7 free | 0 router violations, DRC and LVS pass, 960 of 2,877 M7 tracks free in the abstract | full-6, sign-off and `make check-abstract` |
+| power at SS, workload activity | | 190.9 mW, estimate | full-6, sign-off |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS | full-6 |
 
 Nothing is open in `signoff/pending`, which is therefore absent. The weaknesses that remain are listed under Verification below, and the integration notes give the limits of the timing models (exact at the inputs only for the constraints' driving cell, nominal checks at the reset pins).
 
