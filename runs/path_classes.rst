@@ -30,9 +30,51 @@ reports end at the same endpoints with the same slack
 In ``shift`` the kit's clock gate passes no rising edge while ``SE`` is held
 at 1, because the timer takes the condition of its ``GCLK`` fall arc as true
 and then drops the unconditional rise arc. With the kit's libraries only
-3,211 endpoints were timed in ``shift``. The script therefore reads run-time
-copies of the sequential libraries without that condition, and ``shift``
-then times the same 17,355 setup endpoints as ``func``.
+3,211 setup endpoints are timed in ``shift``. A session on the database of
+run full-6 with those libraries gave the same count at SS, and 3,162 hold
+endpoints, with 777 ``SI`` pins in each. The script therefore reads
+run-time copies of the sequential libraries without that condition, and
+``shift`` then times the same 17,355 setup endpoints as ``func``.
+
+Sign-off's own ``shift`` timing of run full-6 times every scan input. Its
+endpoint lists (``build/signoff/full/timing/shift/SS/sta.tsv`` and
+``FF/sta.tsv``) hold 17,255 setup and 17,174 hold checks at register and
+macro pins, and 100 output ports, the same counts as in ``func``. All 7,203
+``SI`` pins are among them, for setup and for hold, at SS and at FF. The
+17,255 setup checks and the 100 outputs make up the 17,355 endpoints of the
+script, whose scan class of 7,219 holds the 7,203 ``SI`` pins and the 16
+``scan_out`` ports.
+
+The two sessions read the same clock-gate arcs. Sign-off's session script
+(``timing/shift/SS/sta.tcl``) reads the sequential libraries from copies
+that sign-off writes under ``build/signoff/full/liberty/``. These differ from
+the kit's files only in the ``when : "(ENA) + (!ENA * SE)"`` line of the
+``GCLK`` fall arc, which is blanked in each of the 10 clock gates of every
+file. Apart from the blank lines, the six SS and FF copies are equal to the
+ones that the script writes under ``build/paths/``. The sessions differ in
+the rest of their input, as listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - sign-off
+     - ``scripts/path_classes.tcl``
+   * - database
+     - its own export, ``layout/final.odb``
+     - ``build/final/l2_prefetch.odb``
+   * - parasitics
+     - its own extraction, ``parasitics/SS.spef`` and ``FF.spef``
+     - ``build/views/l2_prefetch_ss.spef`` and ``_ff.spef``
+   * - constraints
+     - ``constraints/shift.sdc``, sourced with sign-off's wrappers around the constraint commands
+     - ``constraints/shift.sdc`` by ``read_sdc``
+   * - extra checks
+     - recovery, removal and inferred clock gating turned on
+     - the timer's defaults
+
+Both read the SPEF once before and once after the constraints, and on the
+full-6 database both give the worst slacks above.
 
 Worst slack by class
 ====================
@@ -145,14 +187,66 @@ from the typical-only view.
 Failing inputs
 ==============
 
-The script was run on three bad inputs, each of which ended with exit status
-1: a SPEF that does not exist (``FAIL input: ... cannot be read``), a SPEF cut
-off at 20 MB (``STA-1670 ... syntax error``, then ``FAIL input``), and the
-full-2 database with one register swapped for ``SDFLx1_ASAP7_75t_L``, a
-register type that the classes do not know (152 lines of
-``FAIL setup func ss: no class for flop to other (SDFLx1_ASAP7_75t_L)``).
-These inputs were made at run time and are not yet kept under
-``tests/cases/``.
+The script must stop on a database or SPEF that it can't use. Three bad
+inputs are kept as faults of ``signoff/l2_prefetch.toml``, which sign-off's
+``faults`` check plants in a copy of the build. Each fault runs
+``make -o build/final/l2_prefetch.odb path-classes``, so that make does not
+rebuild the final stage over the planted file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - bad input
+     - made by
+   * - ``paths_unknown_register``
+     - the first learner register by name (``merge_empty[0]``) swapped for
+       ``SDFLx1_ASAP7_75t_L``, a register type that the classes do not know
+     - ``tests/cases/paths_unknown_register.tcl``
+   * - ``paths_spef_truncated``
+     - the SS SPEF cut off at 20,000,000 bytes, with the FF SPEF intact
+     - ``tests/cases/paths_spef_truncated.tcl``
+   * - ``paths_spef_missing``
+     - both SPEFs removed
+     - the fault's own ``rm``
+
+On copies of the full-6 database and SPEF, each ended with exit status 2 from
+make, and ``make path-classes`` on the build itself passed in 3 min 33 s. The
+swapped register stops every session: 151 ``FAIL`` lines in ``func`` at SS,
+131 in ``shift`` at SS, and at FF the hold path from the register to itself.
+The cut SPEF stops the two SS sessions while the FF sessions pass, so the
+target fails on one bad corner.
+
+.. code-block:: text
+
+   FAIL setup func ss: no class for flop to other (SDFLx1_ASAP7_75t_L): u_search_engine.u_learner/pre_chain$_DFF_P_/QN to u_search_engine.u_learner/merge_empty[0]$_DFF_P_/D
+   FAIL setup func ss: no class for other (SDFLx1_ASAP7_75t_L) to flop: u_search_engine.u_learner/merge_empty[0]$_DFF_P_/QN to u_search_engine.u_learner/merge_new_valid[1]$_DFF_P_/D
+   FAIL hold func ff: no class for other (SDFLx1_ASAP7_75t_L) to other (SDFLx1_ASAP7_75t_L): u_search_engine.u_learner/merge_empty[0]$_DFF_P_/QN to u_search_engine.u_learner/merge_empty[0]$_DFF_P_/D
+   [ERROR STA-1670] build/views/l2_prefetch_ss.spef line 694860, syntax error
+   FAIL input: STA-1670
+   FAIL input: 'build/views/l2_prefetch_ss.spef' cannot be read (mode func, corner ss)
+
+The three faults are planted only at a release, and ``signoff run`` does not
+take ``--release`` together with ``--only``. The ``faults`` check was
+therefore run alone on a copy of the checkout with the full-6 database and
+SPEF in which the three entries were not marked for release. It passed
+(3 of 3 in 612 s). They have not yet run in a whole release run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - command time in the ``faults`` check
+     - sign-off's item
+   * - ``paths_unknown_register``
+     - 359 s
+     - exited with 2 and printed ``no class for other (SDFLx1_ASAP7_75t_L)``
+   * - ``paths_spef_truncated``
+     - 369 s
+     - exited with 2 and printed ``FAIL input: STA-1670``
+   * - ``paths_spef_missing``
+     - 1 s
+     - exited with 2 and printed ``cannot be read``
 
 After the ECO stage
 ===================

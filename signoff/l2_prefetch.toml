@@ -182,3 +182,28 @@ command = "make check-sdc THREADS=1"
 says = "FAIL sdc_func"
 needs = ["build/final/l2_prefetch.odb", "build/final/l2_prefetch.v", "build/views/l2_prefetch_ss.spef", "build/views/l2_prefetch_ff.spef", "build/views/l2_prefetch_func.sdc", "build/views/l2_prefetch_shift.sdc"]
 release = true
+
+[[fault]]
+name = "paths_unknown_register"
+build = "BAD_ODB=build/final/l2_prefetch.odb openroad -exit -threads 1 tests/cases/paths_unknown_register.tcl"
+command = "make -o build/final/l2_prefetch.odb path-classes"
+says = "no class for other (SDFLx1_ASAP7_75t_L)"
+needs = ["build/final/l2_prefetch.odb", "build/views/l2_prefetch_ss.spef", "build/views/l2_prefetch_ff.spef"]
+release = true
+
+# Only the SS parasitics are cut, so the FF sessions pass and the target must still fail.
+[[fault]]
+name = "paths_spef_truncated"
+build = "GOOD_SPEF=build/views/l2_prefetch_ss.spef BAD_SPEF=build/views/l2_prefetch_ss.spef tclsh tests/cases/paths_spef_truncated.tcl"
+command = "make -o build/final/l2_prefetch.odb path-classes"
+says = "FAIL input: STA-1670"
+needs = ["build/final/l2_prefetch.odb", "build/views/l2_prefetch_ss.spef", "build/views/l2_prefetch_ff.spef"]
+release = true
+
+[[fault]]
+name = "paths_spef_missing"
+build = "rm build/views/l2_prefetch_ss.spef build/views/l2_prefetch_ff.spef"
+command = "make -o build/final/l2_prefetch.odb path-classes"
+says = "cannot be read"
+needs = ["build/final/l2_prefetch.odb", "build/views/l2_prefetch_ss.spef", "build/views/l2_prefetch_ff.spef"]
+release = true
