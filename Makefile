@@ -95,7 +95,7 @@ early: $(PLACE)
 	@tail -n 8 build/signoff/early.log
 
 # CI entry: stops at the first step that fails
-TEST_STEPS := bench place check-place early check-floorplan
+TEST_STEPS := bench llc-bench place check-place early check-floorplan
 
 test:
 	@mkdir -p build
@@ -113,7 +113,8 @@ test:
 	echo "test: $$passed passed, 0 failed"
 
 clean:
-	rm -rf build/synth build/floorplan build/scan build/place build/signoff/bench build/signoff/early build/times.txt
+	rm -rf build/synth build/floorplan build/scan build/place build/signoff/bench build/signoff/early build/times.txt \
+	  build/llc_only/src build/llc_only/design.json build/signoff/llc_bench
 
 # scan stitching
 STITCH := build/stitch/stitch.odb
@@ -150,34 +151,39 @@ $(CELL_MODELS): $(KIT_MODELS)
 SCAN_NETLIST ?= $(STITCH_NETLIST)
 SCAN_CHAINS ?= $(CHAINS)
 
+SCAN_SIM_DIR ?= build/scan_sim
+
 scan-sim: $(SCAN_NETLIST) $(SCAN_CHAINS) $(CELL_MODELS) $(MACRO_MODELS) scripts/scan_sim.sv
-	@mkdir -p build/scan_sim
-	@iverilog -g2012 -o build/scan_sim/scan_sim.vvp -s scan_sim scripts/scan_sim.sv $(SCAN_NETLIST) \
-	  $(MACRO_MODELS) $(CELL_MODELS) > build/scan_sim/compile.log 2>&1 || { tail -n 20 build/scan_sim/compile.log; exit 1; }
-	vvp -n build/scan_sim/scan_sim.vvp +chains=$(SCAN_CHAINS) | tee build/scan_sim/scan_sim.log | grep "^scan_sim:"
+	@mkdir -p $(SCAN_SIM_DIR)
+	@iverilog -g2012 -o $(SCAN_SIM_DIR)/scan_sim.vvp -s scan_sim scripts/scan_sim.sv $(SCAN_NETLIST) \
+	  $(MACRO_MODELS) $(CELL_MODELS) > $(SCAN_SIM_DIR)/compile.log 2>&1 || { tail -n 20 $(SCAN_SIM_DIR)/compile.log; exit 1; }
+	vvp -n $(SCAN_SIM_DIR)/scan_sim.vvp +chains=$(SCAN_CHAINS) | tee $(SCAN_SIM_DIR)/scan_sim.log | grep "^scan_sim:"
 
 # four-state reset of the RTL, or of a copy named by RESET_SIM_RTL
 RESET_SIM_RTL ?= rtl
+RESET_SIM_DIR ?= build/reset_sim
 
 reset-sim: $(CELL_MODELS) $(MACRO_MODELS) scripts/reset_sim.sv
-	@mkdir -p build/reset_sim
-	@iverilog -g2012 -o build/reset_sim/reset_sim.vvp -s reset_sim scripts/reset_sim.sv \
+	@mkdir -p $(RESET_SIM_DIR)
+	@iverilog -g2012 -o $(RESET_SIM_DIR)/reset_sim.vvp -s reset_sim scripts/reset_sim.sv \
 	  $(RESET_SIM_RTL)/l2_prefetch_pkg.sv $(filter-out %/l2_prefetch_pkg.sv,$(sort $(wildcard $(RESET_SIM_RTL)/*.sv))) \
-	  $(MACRO_MODELS) $(CELL_MODELS) > build/reset_sim/compile.log 2>&1 || { tail -n 20 build/reset_sim/compile.log; exit 1; }
-	vvp -n build/reset_sim/reset_sim.vvp | tee build/reset_sim/reset_sim.log | grep "^reset_sim:"
+	  $(MACRO_MODELS) $(CELL_MODELS) > $(RESET_SIM_DIR)/compile.log 2>&1 || { tail -n 20 $(RESET_SIM_DIR)/compile.log; exit 1; }
+	vvp -n $(RESET_SIM_DIR)/reset_sim.vvp | tee $(RESET_SIM_DIR)/reset_sim.log | grep "^reset_sim:"
 
 # clock tree, cell mix and utilization, each on the database named by its variable
+CHECK_LOGS ?= build/checks
 CLOCK_ODB ?= build/cts/cts.odb
+CLOCK_SPEF ?=
 MIX_ODB ?= build/final/l2_prefetch.odb
 UTILIZATION_ODB ?= $(FLOORPLAN)
 
 clock-report: scripts/clock_report.tcl
-	$(call run_stage,clock-report,build/checks/clock_report.log,CLOCK_ODB=$(CLOCK_ODB) openroad -exit -threads $(THREADS) scripts/clock_report.tcl)
-	@grep -E "^(PASS|FAIL|clock report|macro |u_)" build/checks/clock_report.log
+	$(call run_stage,clock-report,$(CHECK_LOGS)/clock_report.log,CLOCK_ODB=$(CLOCK_ODB) CLOCK_SPEF="$(CLOCK_SPEF)" openroad -exit -threads $(THREADS) scripts/clock_report.tcl)
+	@grep -E "^(PASS|FAIL|clock report|macro |u_)" $(CHECK_LOGS)/clock_report.log
 
 cell-mix: scripts/cell_mix.tcl
-	$(call run_stage,cell-mix,build/checks/cell_mix.log,MIX_ODB=$(MIX_ODB) openroad -exit -threads 1 scripts/cell_mix.tcl)
-	@grep -E "^(PASS|FAIL)" build/checks/cell_mix.log
+	$(call run_stage,cell-mix,$(CHECK_LOGS)/cell_mix.log,MIX_ODB=$(MIX_ODB) openroad -exit -threads 1 scripts/cell_mix.tcl)
+	@grep -E "^(PASS|FAIL)" $(CHECK_LOGS)/cell_mix.log
 
 utilization: scripts/utilization.tcl
 	$(call run_stage,utilization,build/checks/utilization.log,UTILIZATION_ODB=$(UTILIZATION_ODB) openroad -exit -threads 1 scripts/utilization.tcl)
@@ -239,7 +245,7 @@ ECO_TIMING := build/eco/timing.txt
 eco: $(ECO)
 eco-timing: $(ECO_TIMING)
 
-$(ECO): $(ROUTE) flow/eco.tcl $(PNR_COMMON)
+$(ECO): $(ROUTE) flow/eco.tcl flow/fill.tcl flow/hold_wires.tcl flow/wire_shapes.py $(PNR_COMMON)
 	$(call run_stage,eco-before,build/eco/eco_before.log,ECO_STEP=before openroad -exit -threads $(ROUTE_THREADS) flow/eco.tcl)
 	$(call run_stage,eco,build/eco/eco.log,openroad -exit -threads $(ROUTE_THREADS) flow/eco.tcl)
 	$(call run_stage,eco-after,build/eco/eco_after.log,ECO_STEP=after openroad -exit -threads $(ROUTE_THREADS) flow/eco.tcl)
@@ -297,8 +303,8 @@ MODEL_RUN = VIEWS_DIR=$(MODEL_VIEWS) MODEL_CHECK_DIR=$(MODEL_CHECK_DIR)
 check-views: check-abstract check-model check-sdc
 
 check-abstract: scripts/check_abstract.py
-	$(call run_stage,check-abstract,build/checks/check_abstract.log,python3 scripts/check_abstract.py)
-	@grep -E "^(PASS|FAIL|abstract check)" build/checks/check_abstract.log
+	$(call run_stage,check-abstract,$(CHECK_LOGS)/check_abstract.log,python3 scripts/check_abstract.py)
+	@grep -E "^(PASS|FAIL|abstract check)" $(CHECK_LOGS)/check_abstract.log
 
 check-model: scripts/check_model.tcl flow/model_wrapper.tcl
 	@mkdir -p $(MODEL_CHECK_DIR)
@@ -334,32 +340,153 @@ hand-off: $(VIEWS)
 	mkdir -p views
 	cp $(VIEWS) views/
 
-# Whole sign-off: the level is rebuilt as far as its inputs changed, from an empty build/ to
-# GDS and views, then the command and the own scripts run on the final database. Every step
-# runs, and the target fails if any of them failed.
-SIGNOFF_THREADS ?= 8
+# release 1.1: CONTROL bit 2 (LLC only), made as an ECO on the routed database of release 1.0
+# The patch changes the RTL, model, testbench and documents of a copy under build/, so that
+# rtl/, tb/ and model/ stay at release 1.0 and the stages above rebuild that release as it was.
+LLC := build/llc_only
+LLC_SIGNOFF := signoff/l2_prefetch_llc_only.toml
+LLC_PATCH := eco/llc_only.patch
+LLC_SOURCE := $(LLC)/src/patched
+LLC_RTL := $(patsubst rtl/%,$(LLC)/src/rtl/%,rtl/l2_prefetch_pkg.sv $(filter-out rtl/l2_prefetch_pkg.sv,$(sort $(RTL))))
+LLC_NETLIST := $(LLC)/synth/l2_prefetch.v
+LLC_EDIT := $(LLC)/edit/edit.odb
+LLC_CHAINS := $(LLC)/edit/chains.txt
+LLC_ECO := $(LLC)/eco/eco.odb
+LLC_ECO_TIMING := $(LLC)/eco/timing.txt
+LLC_FINAL := $(LLC)/final/l2_prefetch.odb
+LLC_FINAL_GDS := $(LLC)/final/l2_prefetch.gds
+LLC_FINAL_NETLIST := $(LLC)/final/l2_prefetch.v
+LLC_VIEWS := $(LLC)/views/l2_prefetch.lef $(foreach corner,$(VIEW_CORNERS),$(LLC)/views/l2_prefetch_$(corner).lib) \
+  $(foreach mode,$(VIEW_MODES),$(LLC)/views/l2_prefetch_$(mode).sdc)
+LLC_SPEF := $(LLC)/views/l2_prefetch_ss.spef $(LLC)/views/l2_prefetch_ff.spef
+
+.PHONY: llc-source llc-synth llc-edit llc-eco llc-eco-timing llc-final llc-views llc-bench llc-hand-off
+
+llc-source: $(LLC_SOURCE)
+llc-synth: $(LLC_NETLIST)
+llc-edit: $(LLC_EDIT)
+llc-eco: $(LLC_ECO)
+llc-eco-timing: $(LLC_ECO_TIMING)
+llc-final: $(LLC_FINAL_GDS)
+llc-views: $(LLC_VIEWS)
+
+$(LLC_SOURCE): $(LLC_PATCH) $(RTL) $(wildcard model/*.sv tb/*.sv doc/*.rst) design.json
+	rm -rf $(LLC)/src
+	mkdir -p $(LLC)/src
+	cp -r rtl model tb doc $(LLC)/src/
+	patch -p1 --batch --quiet -d $(LLC)/src < $(LLC_PATCH)
+	sed -E 's#"(rtl|model|tb|doc)/#"$(LLC)/src/\1/#' design.json > $(LLC)/design.json
+	touch $@
+
+# the patched RTL with the flow's synthesis settings, for equivalence with the ECO's netlist
+LLC_ORFS := $(CURDIR)/$(LLC)/synth/orfs
+
+$(LLC_NETLIST): $(LLC_SOURCE) flow/config.mk
+	rm -rf $(LLC_ORFS)
+	$(call run_stage,llc-synth,$(LLC)/synth/synth.log,$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(LLC_ORFS) NUM_CORES=$(SYNTH_THREADS) VERILOG_FILES="$(LLC_RTL)" synth)
+	cp $(LLC_ORFS)/results/asap7/l2_prefetch/base/1_2_yosys.v $@
+
+# the patched copy's testbench, coverage and mutants
+llc-bench: $(LLC_SOURCE)
+	$(call run_stage,llc-bench,build/signoff/llc_bench.log,signoff run $(LLC_SIGNOFF) --only $(BENCH_CHECKS) --out build/signoff/llc_bench -j $(THREADS))
+	@tail -n 4 build/signoff/llc_bench.log
+
+# the edit on the released database, then the repair rules of the post-route ECO stage
+$(LLC_EDIT): $(FINAL_GDS) $(CHAINS) flow/eco_llc_only.tcl flow/fill.tcl flow/hold_wires.tcl flow/wire_shapes.py $(PNR_COMMON)
+	$(call run_stage,llc-edit,$(LLC)/edit/edit.log,openroad -exit -threads $(ROUTE_THREADS) flow/eco_llc_only.tcl)
+	@grep -E "^llc_only" $(LLC)/edit/edit.log
+
+$(LLC_CHAINS): $(LLC_EDIT)
+	@test -f $@
+
+$(LLC_ECO): $(LLC_EDIT) flow/eco.tcl flow/fill.tcl flow/hold_wires.tcl flow/wire_shapes.py $(PNR_COMMON)
+	$(call run_stage,llc-eco-before,$(LLC)/eco/eco_before.log,ECO_STEP=before ROUTE_ODB=$(LLC_EDIT) ECO_ODB=$@ openroad -exit -threads $(ROUTE_THREADS) flow/eco.tcl)
+	$(call run_stage,llc-eco,$(LLC)/eco/eco.log,ROUTE_ODB=$(LLC_EDIT) ECO_ODB=$@ openroad -exit -threads $(ROUTE_THREADS) flow/eco.tcl)
+	$(call run_stage,llc-eco-after,$(LLC)/eco/eco_after.log,ECO_STEP=after ROUTE_ODB=$(LLC_EDIT) ECO_ODB=$@ openroad -exit -threads $(ROUTE_THREADS) flow/eco.tcl)
+	@grep -E "^eco( swap)?: " $(LLC)/eco/eco.log
+	@grep -E "^(state |before |after )" $(LLC)/eco/eco_after.log
+
+# both modes at SS and FF on release 1.0, after the edit and after the repair
+$(LLC_ECO_TIMING): $(LLC_ECO) $(ECO_TIMING) flow/eco_timing.tcl $(CONSTRAINTS)
+	@rm -f $@; \
+	for state in edit after; do \
+	  odb=$(LLC_ECO); spef=$(LLC)/eco/after.spef; \
+	  [ $$state = edit ] && odb=$(LLC_EDIT) && spef=$(LLC)/eco/before.spef; \
+	  for mode in func shift; do \
+	    TIMING_ODB=$$odb TIMING_SPEF=$$spef TIMING_MODE=$$mode TIMING_STATE=$$state \
+	      openroad -exit -threads 2 flow/eco_timing.tcl > $(LLC)/eco/timing_$${state}_$$mode.log 2>&1 & \
+	  done; \
+	done; \
+	failed=0; for job in $$(jobs -p); do wait $$job || failed=1; done; \
+	grep "^after " $(ECO_TIMING) | sed 's/^after /r1.0  /' > $@.part; \
+	for state in edit after; do for mode in func shift; do \
+	  grep -h "^eco timing:" $(LLC)/eco/timing_$${state}_$$mode.log | sed 's/^eco timing: //' >> $@.part || failed=1; \
+	done; done; \
+	if [ $$failed -ne 0 ] || [ $$(wc -l < $@.part) -ne 12 ]; then echo "llc-eco-timing: FAILED"; rm -f $@.part; exit 1; fi; \
+	mv $@.part $@; cat $@
+
+$(LLC_FINAL_GDS): $(LLC_ECO) flow/finish.tcl $(COMMON_FLOW)
+	$(call run_stage,llc-final,$(LLC)/final/finish.log,ROUTE_ODB=$(LLC_ECO) FINAL_ODB=$(LLC_FINAL) openroad -exit -threads $(PNR_THREADS) flow/finish.tcl)
+
+$(LLC_FINAL) $(LLC_FINAL_NETLIST): $(LLC_FINAL_GDS)
+	@test -f $@
+
+$(LLC)/views/l2_prefetch_%.lib: $(LLC_FINAL_GDS) flow/views.tcl flow/timing_model.tcl flow/timing_model_pins.tcl flow/model_wrapper.tcl $(COMMON_FLOW) $(CONSTRAINTS)
+	$(call run_stage,llc-views-$*,$(LLC)/views/views_$*.log,FINAL_ODB=$(LLC_FINAL) VIEWS_DIR=$(LLC)/views VIEW_CORNER=$* openroad -exit -threads $(PNR_THREADS) flow/views.tcl)
+	$(call run_stage,llc-model-$*,$(LLC)/views/model_$*.log,FINAL_ODB=$(LLC_FINAL) VIEWS_DIR=$(LLC)/views VIEW_CORNER=$* openroad -exit -threads $(PNR_THREADS) flow/timing_model.tcl)
+	$(call run_stage,llc-model-pins-$*,$(LLC)/views/model_pins_$*.log,VIEWS_DIR=$(LLC)/views VIEW_CORNER=$* sta -no_splash -exit -threads $(THREADS) flow/timing_model_pins.tcl)
+	@grep -h "^timing model" $(LLC)/views/model_$*.log $(LLC)/views/model_pins_$*.log
+
+$(LLC)/views/l2_prefetch_%.sdc: $(LLC)/views/l2_prefetch_ss.lib flow/views.tcl $(CONSTRAINTS)
+	$(call run_stage,llc-views-$*,$(LLC)/views/views_$*.log,FINAL_ODB=$(LLC_FINAL) VIEWS_DIR=$(LLC)/views VIEW_MODE=$* openroad -exit -threads $(PNR_THREADS) flow/views.tcl)
+
+$(LLC)/views/l2_prefetch.lef: $(LLC_FINAL_GDS) flow/abstract.tcl $(COMMON_FLOW)
+	$(call run_stage,llc-abstract,$(LLC)/views/abstract.log,FINAL_ODB=$(LLC_FINAL) ABSTRACT_LEF=$@ openroad -exit -threads 1 flow/abstract.tcl)
+	@grep "^abstract:" $(LLC)/views/abstract.log
+
+# release 1.1's views, committed beside release 1.0's
+llc-hand-off: $(LLC_VIEWS)
+	mkdir -p views/llc_only
+	cp $(LLC_VIEWS) views/llc_only/
+
+# Whole sign-off of both releases: every level is rebuilt as far as its inputs changed, from
+# an empty build/ to GDS and views, release 1.0 with its ECO stage and release 1.1 as the
+# ECO on it. The two sign-off runs go side by side, then the own scripts run on each final
+# database. Every step runs, and the target fails if any of them failed.
+SIGNOFF_THREADS ?= 6
 SIGNOFF_FLAGS ?=
 FINAL_NETLIST := build/final/l2_prefetch.v
 FINAL_SPEF := build/views/l2_prefetch_ss.spef build/views/l2_prefetch_ff.spef
 
+# own scripts on one release: name, final database, SPEF, netlist, chain list, RTL, views, logs
+define own_checks
+$(MAKE) --no-print-directory clock-report CHECK_LOGS=$(8) CLOCK_ODB=$(2) CLOCK_SPEF="$(3)" || failed="$$failed $(1):clock-report"; \
+$(MAKE) --no-print-directory cell-mix CHECK_LOGS=$(8) MIX_ODB=$(2) || failed="$$failed $(1):cell-mix"; \
+$(MAKE) --no-print-directory scan-sim SCAN_SIM_DIR=$(8)/scan_sim SCAN_NETLIST=$(4) SCAN_CHAINS=$(5) || failed="$$failed $(1):scan-sim"; \
+$(MAKE) --no-print-directory reset-sim RESET_SIM_DIR=$(8)/reset_sim RESET_SIM_RTL=$(6) || failed="$$failed $(1):reset-sim"; \
+$(MAKE) --no-print-directory check-abstract CHECK_LOGS=$(8) ABSTRACT_LEF=$(7)/l2_prefetch.lef FINAL_DEF=$(basename $(2)).def || failed="$$failed $(1):check-abstract"; \
+$(MAKE) --no-print-directory check-model MODEL_VIEWS=$(7) MODEL_CHECK_DIR=$(8)/model FINAL_ODB=$(2) || failed="$$failed $(1):check-model"; \
+$(MAKE) --no-print-directory check-sdc MODEL_VIEWS=$(7) MODEL_CHECK_DIR=$(8)/model FINAL_ODB=$(2) FINAL_NETLIST=$(4) || failed="$$failed $(1):check-sdc"; \
+$(MAKE) --no-print-directory path-classes PATHS_DIR=$(8)/paths PATHS_ODB=$(2) PATHS_SPEF="$(3)" || failed="$$failed $(1):path-classes"
+endef
+
 .PHONY: signoff routed-picture
 
-signoff: $(VIEWS) $(ECO_TIMING) $(CHAINS) $(CELL_MODELS)
+signoff: $(VIEWS) $(ECO_TIMING) $(CHAINS) $(CELL_MODELS) $(LLC_VIEWS) $(LLC_ECO_TIMING) $(LLC_CHAINS) $(LLC_NETLIST)
 	@mkdir -p build/signoff
 	@failed=""; \
 	echo "signoff: started"; \
-	signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/full -j $(SIGNOFF_THREADS) > build/signoff/full.log 2>&1 || failed="$$failed signoff"; \
-	tail -n 3 build/signoff/full.log; \
-	$(MAKE) --no-print-directory clock-report CLOCK_ODB=$(FINAL) CLOCK_SPEF="$(FINAL_SPEF)" || failed="$$failed clock-report"; \
-	$(MAKE) --no-print-directory cell-mix MIX_ODB=$(FINAL) || failed="$$failed cell-mix"; \
+	signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/full -j $(SIGNOFF_THREADS) > build/signoff/full.log 2>&1 & \
+	release=$$!; \
+	signoff run $(LLC_SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/llc_only -j $(SIGNOFF_THREADS) > build/signoff/llc_only.log 2>&1 & \
+	llc=$$!; \
+	wait $$release || failed="$$failed signoff"; \
+	wait $$llc || failed="$$failed signoff-llc-only"; \
+	tail -n 3 build/signoff/full.log build/signoff/llc_only.log; \
+	$(call own_checks,r1.0,$(FINAL),$(FINAL_SPEF),$(FINAL_NETLIST),$(CHAINS),rtl,build/views,build/checks); \
 	$(MAKE) --no-print-directory utilization UTILIZATION_ODB=$(FLOORPLAN) || failed="$$failed utilization"; \
 	$(MAKE) --no-print-directory check-floorplan || failed="$$failed check-floorplan"; \
-	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FINAL_NETLIST) SCAN_CHAINS=$(CHAINS) || failed="$$failed scan-sim"; \
-	$(MAKE) --no-print-directory reset-sim || failed="$$failed reset-sim"; \
-	$(MAKE) --no-print-directory check-abstract || failed="$$failed check-abstract"; \
-	$(MAKE) --no-print-directory check-model || failed="$$failed check-model"; \
-	$(MAKE) --no-print-directory check-sdc || failed="$$failed check-sdc"; \
-	$(MAKE) --no-print-directory path-classes PATHS_ODB=$(FINAL) PATHS_SPEF="$(FINAL_SPEF)" || failed="$$failed path-classes"; \
+	$(call own_checks,r1.1,$(LLC_FINAL),$(LLC_SPEF),$(LLC_FINAL_NETLIST),$(LLC_CHAINS),$(LLC)/src/rtl,$(LLC)/views,$(LLC)/checks); \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 

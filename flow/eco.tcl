@@ -1,5 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source $root_dir/flow/reports.tcl
+source $root_dir/flow/fill.tcl
+source $root_dir/flow/hold_wires.tcl
 set route_odb [setting ROUTE_ODB build/route/route.odb]
 set eco_odb [setting ECO_ODB build/eco/eco.odb]
 set eco_dir [file dirname $eco_odb]
@@ -129,14 +131,7 @@ proc placement_snapshot {} {
 
 # Fill and decaps leave the rows, so that new and resized cells find room. The router saw
 # them, so they return before detailed routing, and exactly as they were where no cell moved.
-set fillers {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
-    lappend fillers [list [$inst getName] [[$inst getMaster] getName] [$inst getOrient] \
-      {*}[$inst getLocation] [$inst getPlacementStatus] [$inst getSourceType]]
-  }
-}
-remove_fillers
+set fillers [fill_take_out $block]
 set routed [placement_snapshot]
 set wired {}
 foreach net [$block getNets] {
@@ -275,14 +270,6 @@ foreach name $wired {
 }
 puts "eco: $unwired nets lost their wires"
 
-set fill_cells {}
-foreach vt {L R SL} {
-  foreach size {10 6 4 2 1} {
-    lappend fill_cells DECAPx${size}_ASAP7_75t_$vt
-  }
-  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
-}
-
 if {[llength $changed] == 0 && $removed == 0 && $unwired == 0 && [llength $swaps] == 0} {
   puts "eco: no change"
   file copy -force $route_odb $eco_odb
@@ -290,14 +277,7 @@ if {[llength $changed] == 0 && $removed == 0 && $unwired == 0 && [llength $swaps
   close [open $eco_dir/unchanged w]
 } elseif {[llength $changed] == 0 && $removed == 0 && $unwired == 0} {
   puts "eco: threshold-voltage swaps only, placement and routing unchanged"
-  foreach filler $fillers {
-    lassign $filler name master orient x y status source
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    $inst setOrient $orient
-    $inst setLocation $x $y
-    $inst setPlacementStatus $status
-    $inst setSourceType $source
-  }
+  fill_return $block $fillers {} {} ECO_FILL_
   global_connect
   check_placement -verbose
   write_db $eco_odb
@@ -320,10 +300,9 @@ if {[llength $changed] == 0 && $removed == 0 && $unwired == 0 && [llength $swaps
   check_placement -verbose
   step_time detailed_placement
 
-  # New guides for the nets on changed cells. The detailed router of this OpenROAD routes
-  # a loaded database's wired nets over again, and with guides cleared it read their wires
-  # as 775,000 markers, so every signal wire is removed and the whole design is routed
-  # again from the guides, as in the routing stage.
+  # Only the nets on changed cells lose their wires, and the others are held while the
+  # detailed router runs. ECO_REROUTE_ALL=1 is the fallback that removes every signal wire
+  # and routes the whole design again from the guides.
   set nets {}
   foreach inst $changed {
     foreach iterm [$inst getITerms] {
@@ -333,22 +312,51 @@ if {[llength $changed] == 0 && $removed == 0 && $unwired == 0 && [llength $swaps
     }
   }
   puts "eco: [dict size $nets] nets on changed cells"
-  global_route -end_incremental -congestion_report_file $eco_dir/congestion.rpt
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {![$net isSpecial] && $wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+  set reroute_all [setting ECO_REROUTE_ALL 0]
+  if {$reroute_all} {
+    puts "eco: fallback, every signal wire removed"
+    foreach net [$block getNets] {
+      set wire [$net getWire]
+      if {![$net isSpecial] && $wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+  } else {
+    dict for {name net} $nets {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
     }
   }
+  global_route -end_incremental -congestion_report_file $eco_dir/congestion.rpt
   step_time global_route
 
-  filler_placement $fill_cells
+  # sites that a moved cell left
+  set freed {}
+  foreach inst $changed {
+    set name [$inst getName]
+    if {![dict exists $routed $name]} continue
+    lassign [dict get $routed $name] master x y
+    if {[list $x $y] ne [$inst getLocation]} {
+      set width [[[ord::get_db] findMaster $master] getWidth]
+      lappend freed [list $y $x [expr {$x + $width}] [$inst getOrient]]
+    }
+  }
+  lassign [fill_return $block $fillers $changed $freed ECO_FILL_] returned given_way refilled
+  puts "eco: $returned fill cells returned, $given_way gave way, $refilled placed in the free spans"
   global_connect
   check_placement -verbose
   step_time fill
 
+  set held {}
+  if {!$reroute_all} {
+    set held [hold_wires $block $nets $eco_dir]
+    puts "eco: [llength $held] routed nets held as special nets"
+  }
   detailed_route -output_drc $eco_dir/drc.rpt -output_maze $eco_dir/maze.log \
     -drc_report_iter_step 5 -verbose 1
+  release_wires $block $held $eco_dir
   step_time detailed_route
 
   set markers 0
