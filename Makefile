@@ -386,13 +386,15 @@ $(LLC_NETLIST): $(LLC_SOURCE) flow/config.mk
 	$(call run_stage,llc-synth,$(LLC)/synth/synth.log,$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(LLC_ORFS) NUM_CORES=$(SYNTH_THREADS) VERILOG_FILES="$(LLC_RTL)" synth)
 	cp $(LLC_ORFS)/results/asap7/l2_prefetch/base/1_2_yosys.v $@
 
-# the patched copy's testbench, coverage and mutants
+# the patched copy's testbench; its coverage and mutants run in the whole sign-off
+LLC_BENCH_CHECKS := lock,design,bench
+
 llc-bench: $(LLC_SOURCE)
-	$(call run_stage,llc-bench,build/signoff/llc_bench.log,signoff run $(LLC_SIGNOFF) --only $(BENCH_CHECKS) --out build/signoff/llc_bench -j $(THREADS))
+	$(call run_stage,llc-bench,build/signoff/llc_bench.log,signoff run $(LLC_SIGNOFF) --only $(LLC_BENCH_CHECKS) --out build/signoff/llc_bench -j $(THREADS))
 	@tail -n 4 build/signoff/llc_bench.log
 
 # the edit on the released database, then the repair rules of the post-route ECO stage
-$(LLC_EDIT): $(FINAL_GDS) $(CHAINS) flow/eco_llc_only.tcl flow/fill.tcl flow/hold_wires.tcl flow/wire_shapes.py $(PNR_COMMON)
+$(LLC_EDIT): $(FINAL_GDS) $(CHAINS) flow/eco_llc_only.tcl flow/fill.tcl flow/hold_wires.tcl flow/wire_shapes.py flow/eco_reroute.tcl $(PNR_COMMON)
 	$(call run_stage,llc-edit,$(LLC)/edit/edit.log,openroad -exit -threads $(ROUTE_THREADS) flow/eco_llc_only.tcl)
 	@grep -E "^llc_only" $(LLC)/edit/edit.log
 

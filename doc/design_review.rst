@@ -4,7 +4,8 @@ l2_prefetch design review
 
 Each row is a fault that a review showed with a failing case (R1 to R9 on
 the plan, S1 to S3 on the added search stage and the crossings, V1 to V4 on
-the hand-off views), with its
+the hand-off views, L1 to L3 on the LLC-only control of release 1.1 and its
+ECO plan), with its
 fix and the run that covers it, marked planned where it has not been run. The testbench runs named here pass at the commit that sets 20 history ways.
 
 .. list-table::
@@ -171,3 +172,50 @@ fix and the run that covers it, marked planned where it has not been run. The te
      - ``make check-model`` (passes at SS and FF), failing on the model
        that ``tests/cases/model_clock_driver.tcl`` writes with the clock
        port's driving cell counted in
+   * - L1
+     - CONTROL is 0x3. A write of 0x7 completes and the core reset is
+       asserted 1.5 ns later, before the core acknowledges the offer. A
+       write of 0x3 completes during the core reset. When the reset ends the
+       core loads the cut offer first (LLC only and issue enable set) and
+       takes 0x3 only 59 cycles later, so 58 requests in state L2 leave for
+       the LLC at occupancy 0 while CONTROL reads 0x3. The draft text said
+       that the first load after a core reset carries the current
+       registers.
+     - medium
+     - The specification and the interface now say that the first load
+       after a core reset may carry an offer that the reset cut, that loads
+       up to the bound for the first load may use any value the registers
+       held since that offer began, and that the copies equal the registers
+       from the bound on. The RTL is unchanged (release 1.0 behaves the same
+       for the enables).
+     - ``test=reset_core`` of the patched testbench (a write cut by a core
+       reset and CONTROL written back during the reset, both ways, with
+       every load after the bound checked), passes
+   * - L2
+     - The change came without a model or testbench change, so the
+       register run of release 1.0 reads 0x4 where it expected 0x0 after
+       writing 0xFFFF_FFFC, and no run checks a target with the bit set. A
+       mutant that drops the bit would survive.
+     - high
+     - The patch in ``eco/`` changes the reference model and the testbench
+       with the RTL, and the testbench checks the bit set and cleared under
+       traffic within the bound.
+     - ``test=controls``, ``test=apb``, ``test=reset_apb`` and
+       ``test=reset_core`` of the patched testbench (``make llc-bench``),
+       pass, and each fails on a copy of the RTL whose target ignores the
+       bit, whose offer drops it or whose read-back loses it
+   * - L3
+     - The ECO adds a flop to chain 10 (476 to 477 flops, which then
+       inverts) and two to chain 15 (66 to 68), but the plan named no chain
+       list for the ECO's netlist, so the scan shift simulation would read
+       the list of release 1.0 and fail both chains. The plan also said that
+       the parities after an insertion flip, which is wrong for chain 15
+       after its second insertion.
+     - medium
+     - ``flow/eco_llc_only.tcl`` writes its own chain list with the new
+       flops after their neighbours and every parity set to the order modulo
+       2, and the scan shift simulation of release 1.1 reads it. The
+       integration notes give the new chain lengths.
+     - ``make scan-sim`` on the release 1.1 netlist with
+       ``build/llc_only/edit/chains.txt``
+

@@ -12,7 +12,7 @@ Views
 =====
 
 The abstract, the timing models and the constraints are committed under
-``views/``. ``make views`` builds them from a clean checkout together with
+``views/`` for release 1.0 and under ``views/llc_only/`` for release 1.1. ``make views`` builds them from a clean checkout together with
 the layout, netlist and parasitics, and ``make hand-off`` copies the built
 ones into ``views/``. Sign-off compares the committed views with the ones
 it has just built.
@@ -176,8 +176,29 @@ each) and chain 15 in the ``apb_clk`` domain (66 flops). Every flop is an
 ``SDFH``, whose only output is inverted. Chains 2, 7 and 12 have an odd
 number of flops and invert the data from ``scan_in`` to ``scan_out``, and
 the other chains pass it unchanged. ``build/stitch/chains.txt`` lists each
-chain's order and the parity at every flop. ``scan_en`` = 1 shifts and
+chain's order and the parity at every flop. In release 1.1 chain 10 has 477
+flops and inverts too, and chain 15 has 68. Its list is
+``build/llc_only/edit/chains.txt``. ``scan_en`` = 1 shifts and
 opens every clock gate, and shift runs at 100 MHz on both clocks.
+
+Release 1.1
+===========
+
+Release 1.1 adds CONTROL bit 2 (LLC only) by an ECO on the routed database
+of release 1.0. For the chip:
+
+* Outline, pins, abstract and supply straps are unchanged. The abstract is
+  equal to release 1.0's, byte for byte.
+* No placed cell moved or was removed. 14 cells were added, and 36 nets
+  were routed again.
+* The timing models move by up to +24.2 ps at SS on the checks of the APB
+  inputs, whose budget is 4 ns, by up to 1.4 ps on the other APB and scan
+  pins and ``mshr_occupancy``, and by at most 0.3 ps on the other core
+  ports. The ``dmd_*`` and ``fill_*`` checks are unchanged.
+* Chain 10 is one flop longer and inverts, and chain 15 is two flops
+  longer.
+* Release 1.1's views are under ``views/llc_only/``, with the same file and
+  cell names as release 1.0's under ``views/``.
 
 Estimates
 =========

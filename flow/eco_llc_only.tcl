@@ -34,6 +34,7 @@ step_time global_route_start
 
 # fill leaves the rows until the new cells are placed
 set fillers [fill_take_out $block]
+set released_shapes [write_wire_shapes $block $edit_dir released]
 
 # released nets
 # The gates of release 1.0 are reused by net name. Each name is checked against the cell that
@@ -91,6 +92,9 @@ set added {}
 set touched [dict create]
 
 proc add_cell {name master near} {
+  if {[$::block findNet $name] ne "NULL"} {
+    error "cell $name would share its name with a net"
+  }
   set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
   if {$inst eq "NULL"} {
     error "cannot create $name ($master)"
@@ -115,7 +119,11 @@ proc connect {inst pin net} {
   touch $net
 }
 
+# A net and a cell of one name can't stand in the written netlist.
 proc new_net {name} {
+  if {[$::block findInst $name] ne "NULL"} {
+    error "net $name would share its name with a cell"
+  }
   set net [odb::dbNet_create $::block $name]
   if {$net eq "NULL"} {
     error "cannot create net $name"
@@ -136,56 +144,56 @@ set copy_7 [released_inst {u_control_crossing.copy\[7\]$_DFFE_PP_}]
 # CONTROL bit 2, reset 0
 # The flop stores the bit and QN gives its inverse, as for the released control bits.
 set control_2 [add_cell {u_apb_registers.control\[2\]$_SDFFE_PN0P_} SDFHx1_ASAP7_75t_L [$control_1 getName]]
-set control_2_n [output_net $control_2 eco_control_2_n]
+set control_2_n [output_net $control_2 llc_only_control_2_n]
 set control_write [add_cell eco_control_write INVx1_ASAP7_75t_L _4206_]
 connect $control_write A $control_write_n
-set control_write_net [output_net $control_write eco_control_write]
+set control_write_net [output_net $control_write llc_only_control_write]
 set control_2_value [add_cell eco_control_2 INVx1_ASAP7_75t_L [$control_1 getName]]
 connect $control_2_value A $control_2_n
-set control_2_net [output_net $control_2_value eco_control_2]
+set control_2_net [output_net $control_2_value llc_only_control_2]
 set control_2_next [add_cell eco_control_2_next AOI22x1_ASAP7_75t_L [$control_1 getName]]
 connect $control_2_next A1 $control_write_net
 connect $control_2_next A2 $write_data_2
 connect $control_2_next B1 $control_write_n
 connect $control_2_next B2 $control_2_net
-set control_2_next_n [output_net $control_2_next eco_control_2_next_n]
+set control_2_next_n [output_net $control_2_next llc_only_control_2_next_n]
 set control_2_reset [add_cell eco_control_2_reset NOR2x1_ASAP7_75t_L [$control_1 getName]]
 connect $control_2_reset A $apb_reset
 connect $control_2_reset B $control_2_next_n
-connect $control_2 D [output_net $control_2_reset eco_control_2_d]
+connect $control_2 D [output_net $control_2_reset llc_only_control_2_d]
 
 # offer bit 8, loaded with the other offer bits
 set offer_8 [add_cell {u_apb_registers.offer\[8\]$_DFFE_PP_} SDFHx1_ASAP7_75t_L [$offer_7 getName]]
-set offer_8_n [output_net $offer_8 eco_offer_8_n]
+set offer_8_n [output_net $offer_8 llc_only_offer_8_n]
 set offer_8_load [add_cell eco_offer_8_load AND2x2_ASAP7_75t_L [$offer_7 getName]]
 connect $offer_8_load A $control_2_n
 connect $offer_8_load B $offer_start
-set offer_8_load_net [output_net $offer_8_load eco_offer_8_load]
+set offer_8_load_net [output_net $offer_8_load llc_only_offer_8_load]
 set offer_8_next [add_cell eco_offer_8_next AOI21x1_ASAP7_75t_L [$offer_7 getName]]
 connect $offer_8_next A1 $offer_8_n
 connect $offer_8_next A2 $offer_start_n
 connect $offer_8_next B $offer_8_load_net
-connect $offer_8 D [output_net $offer_8_next eco_offer_8_d]
+connect $offer_8 D [output_net $offer_8_next llc_only_offer_8_d]
 
 # core copy bit 8, loaded with the other copy bits
 set copy_8 [add_cell {u_control_crossing.copy\[8\]$_DFFE_PP_} SDFHx1_ASAP7_75t_L [$copy_7 getName]]
-set copy_8_n [output_net $copy_8 eco_copy_8_n]
+set copy_8_n [output_net $copy_8 llc_only_copy_8_n]
 set copy_8_load [add_cell eco_copy_8_load AND3x1_ASAP7_75t_L [$copy_7 getName]]
 connect $copy_8_load A $acknowledge_n
 connect $copy_8_load B $offer_8_n
 connect $copy_8_load C $request_sync
-set copy_8_load_net [output_net $copy_8_load eco_copy_8_load]
+set copy_8_load_net [output_net $copy_8_load llc_only_copy_8_load]
 set copy_8_next [add_cell eco_copy_8_next AOI21x1_ASAP7_75t_L [$copy_7 getName]]
 connect $copy_8_next A1 $copy_8_n
 connect $copy_8_next A2 $copy_load_n
 connect $copy_8_next B $copy_8_load_net
-connect $copy_8 D [output_net $copy_8_next eco_copy_8_d]
+connect $copy_8 D [output_net $copy_8_next llc_only_copy_8_d]
 
 # target term: the L2 term of pf_target holds only while the copy is 0
 set target_term [add_cell eco_target_llc_only AND2x2_ASAP7_75t_L [$target_gate getName]]
 connect $target_term A $target_l2_load
 connect $target_term B $copy_8_n
-connect $target_gate B2 [output_net $target_term eco_target_l2_load]
+connect $target_gate B2 [output_net $target_term llc_only_target_l2_load]
 
 # read-back of CONTROL bit 2: the OR4 is 0 only in the setup phase of a CONTROL read with the bit set
 set read_back [add_cell eco_read_back_control_2 OR4x1_ASAP7_75t_L [$read_data_2_gate getName]]
@@ -193,11 +201,11 @@ connect $read_back A $control_2_n
 connect $read_back B $read_setup_n
 connect $read_back C $address_2
 connect $read_back D $address_3
-set read_back_net [output_net $read_back eco_read_back_control_2]
+set read_back_net [output_net $read_back llc_only_read_back_control_2]
 set read_term [add_cell eco_read_data_2 AND2x2_ASAP7_75t_L [$read_data_2_gate getName]]
 connect $read_term A $read_data_2_n
 connect $read_term B $read_back_net
-connect $read_data_2_gate B [output_net $read_term eco_read_data_2_n]
+connect $read_data_2_gate B [output_net $read_term llc_only_read_data_2_n]
 puts "llc_only: [llength $added] cells added"
 
 # scan: each new flop follows its neighbour in the neighbour's chain, on its scan enable
@@ -223,6 +231,55 @@ foreach insert $scan_inserts {
 }
 
 # placement
+# The router ran its M2 wires over the fill, and the scan flop has M2 pins, so a new cell must
+# not stand under released M1, V1 or M2 wiring. That wiring near the new cells becomes
+# placement blockages, 36 nm wider on each side, while the new cells are legalized.
+set windows {}
+foreach inst $added {
+  lassign [$inst getLocation] x y
+  lappend windows [list [expr {$x - 15000}] [expr {$y - 15000}] [expr {$x + 15000}] [expr {$y + 15000}]]
+}
+set tech [$block getTech]
+set wiring_blockages {}
+set shapes [open $released_shapes]
+while {[gets $shapes line] >= 0} {
+  set fields [regexp -all -inline {\S+} $line]
+  switch -- [lindex $fields 0] {
+    S {
+      lassign [lrange $fields 2 end] layer_name x0 y0 ext0 x1 y1 ext1
+      if {$layer_name ni {M1 M2}} continue
+      set layer [$tech findLayer $layer_name]
+      set width [$layer getWidth]
+      set box [segment_box $layer $width $x0 $y0 $x1 $y1 [expr {max($ext0, $width / 2)}] [expr {max($ext1, $width / 2)}]]
+    }
+    R {
+      lassign [lrange $fields 2 end] layer_name x0 y0 x1 y1
+      if {$layer_name ni {M1 M2}} continue
+      set box [list $x0 $y0 $x1 $y1]
+    }
+    V {
+      lassign [lrange $fields 2 end] via_name x y
+      set via [$tech findVia $via_name]
+      if {$via eq "NULL"} {
+        set via [$block findVia $via_name]
+      }
+      if {[[$via getBottomLayer] getName] ni {M1 M2}} continue
+      set via_box [$via getBBox]
+      set box [list [expr {$x + [$via_box xMin]}] [expr {$y + [$via_box yMin]}] [expr {$x + [$via_box xMax]}] [expr {$y + [$via_box yMax]}]]
+    }
+  }
+  lassign $box x0 y0 x1 y1
+  foreach window $windows {
+    lassign $window wx0 wy0 wx1 wy1
+    if {$x1 > $wx0 && $x0 < $wx1 && $y1 > $wy0 && $y0 < $wy1} {
+      lappend wiring_blockages [odb::dbBlockage_create $block [expr {$x0 - 36}] [expr {$y0 - 36}] [expr {$x1 + 36}] [expr {$y1 + 36}]]
+      break
+    }
+  }
+}
+close $shapes
+puts "llc_only: [llength $wiring_blockages] placement blockages over released wiring near the new cells"
+
 # Every released cell is locked, so the legalizer moves only the new ones.
 set locked {}
 foreach inst [$block getInsts] {
@@ -234,6 +291,9 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+foreach blockage $wiring_blockages {
+  odb::dbBlockage_destroy $blockage
 }
 set filler_names [dict create]
 foreach filler $fillers {
@@ -374,5 +434,51 @@ foreach chain [lsort -integer [dict keys $chains]] {
 close $output
 puts "llc_only: chain list with [dict size $after_neighbour] flops added"
 
+set file [open $edit_dir/touched.txt w]
+puts $file [join [lsort [dict keys $touched]] \n]
+close $file
 write_db $edit_odb
+
+# repair rounds, each in a session of its own, until the rule check around the new cells is
+# clean; a check over the whole extent of the touched scan enable and clock nets costs as much
+# as routing the design again
+set box {}
+foreach inst $added {
+  lassign [$inst getLocation] x y
+  if {$box eq ""} {
+    set box [list $x $y $x $y]
+  }
+  lassign $box x0 y0 x1 y1
+  set box [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
+}
+lassign $box x0 y0 x1 y1
+set ::env(REROUTE_BOX) [list [expr {$x0 - 15000}] [expr {$y0 - 15000}] [expr {$x1 + 15000}] [expr {$y1 + 15000}]]
+for {set round 2} {1} {incr round} {
+  if {$round > 5} {
+    error "markers on touched nets remain after [expr {$round - 2}] repair rounds"
+  }
+  set text ""
+  foreach step {check route} {
+    exec env REROUTE_ODB=$edit_odb REROUTE_TOUCHED=$edit_dir/touched.txt REROUTE_ROUND=$round REROUTE_STEP=$step \
+      openroad -exit -threads [thread_count] [file join $root_dir flow eco_reroute.tcl] > $edit_dir/reroute_${round}_$step.log 2>@1
+    set log [open $edit_dir/reroute_${round}_$step.log]
+    append text [read $log]
+    close $log
+    if {[string match "*reroute: clean*" $text]} {
+      break
+    }
+  }
+  foreach line [split $text \n] {
+    if {[string match "reroute:*" $line]} {
+      puts "llc_only: $line"
+    }
+  }
+  if {[string match "*reroute: clean*" $text]} {
+    break
+  }
+}
+set file [open $edit_dir/touched.txt]
+set rerouted [llength [split [string trim [read $file]] \n]]
+close $file
+puts "llc_only: $rerouted nets routed again in all"
 puts "llc_only: [expr {[clock seconds] - $start}] s"

@@ -21,19 +21,23 @@ proc segment_box {layer width x0 y0 x1 y1 ext0 ext1} {
 }
 
 # The shapes come from the DEF, because the wire decoder gives no patch rectangles in Tcl.
-proc hold_wires {block touched work_dir} {
+proc write_wire_shapes {block work_dir name} {
   set tech [$block getTech]
   set via_file [open $work_dir/vias.txt w]
   foreach via [concat [$tech getVias] [$block getVias]] {
     puts $via_file "[$via getName] [[$via getBottomLayer] getName] [[$via getTopLayer] getName]"
   }
   close $via_file
-  write_def $work_dir/held.def
-  exec python3 [file join $::root_dir flow wire_shapes.py] $work_dir/held.def $work_dir/vias.txt $work_dir/shapes.txt
-  file delete $work_dir/held.def
+  write_def $work_dir/$name.def
+  exec python3 [file join $::root_dir flow wire_shapes.py] $work_dir/$name.def $work_dir/vias.txt $work_dir/$name.shapes
+  file delete $work_dir/$name.def
+  return $work_dir/$name.shapes
+}
 
+proc hold_wires {block touched work_dir} {
+  set tech [$block getTech]
   set swires [dict create]
-  set shapes [open $work_dir/shapes.txt]
+  set shapes [open [write_wire_shapes $block $work_dir held]]
   while {[gets $shapes line] >= 0} {
     set fields [regexp -all -inline {\S+} $line]
     set name [lindex $fields 1]
