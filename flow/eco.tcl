@@ -274,6 +274,10 @@ if {[llength $changed] == 0 && $removed == 0 && $unwired == 0 && [llength $swaps
   puts "eco: no change"
   file copy -force $route_odb $eco_odb
   file copy -force $eco_dir/before.spef $eco_dir/after.spef
+
+  # a copy keeps its source's time, which make would take for an out-of-date stage
+  file mtime $eco_odb [clock seconds]
+  file mtime $eco_dir/after.spef [clock seconds]
   close [open $eco_dir/unchanged w]
 } elseif {[llength $changed] == 0 && $removed == 0 && $unwired == 0} {
   puts "eco: threshold-voltage swaps only, placement and routing unchanged"
