@@ -199,3 +199,23 @@ figure.
      - 0
      - 9,998 (design area)
      - `timing models <timing_model.rst>`_, `sign-off <signoff.rst>`_
+   * - full-7 (clean build)
+     - 20
+     - ``make views`` on a fresh clone of commit ``70baf49`` with an empty ``build/``, fast-forwarded to ``ee07f75`` while routing ran (the ECO stage then ran with its incremental reroute branch, unused here); ``signoff run --release`` and every own script on the result: SIGNOFF PASS with ``--release`` (31 checks, 13 of 13 faults caught), DEF and views equal to full-6's, every own script passing
+     - +9.0 (sign-off, func)
+     - 0
+     - +1.4 (sign-off); register file inputs +6.5
+     - 0
+     - 0
+     - 9,998 (design area)
+     - `sign-off <signoff.rst>`_
+   * - eco-llc (release 1.1)
+     - 20
+     - ``flow/eco_llc_only.tcl`` on the final database of release 1.0 (14 cells added, none moved, 41 nets routed again in four rounds), the post-route ECO stage (no change), views; ``signoff run signoff/l2_prefetch_llc_only.toml --record``: 29 checks passed, ``frozen`` included, ``rebuilt`` failed on views of an earlier edit and passed alone after ``make llc-hand-off``; every own script passing; then ``--release``: SIGNOFF PASS (31 checks, ``frozen`` included)
+     - +9.0 (sign-off, func)
+     - 0
+     - +1.4 (sign-off)
+     - 0
+     - 0
+     - 10,000 (design area)
+     - `ECO llc-only <eco_llc_only.rst>`_, `sign-off <signoff.rst>`_

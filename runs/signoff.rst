@@ -358,3 +358,66 @@ model_ss'"). The own scripts on the same database:
 Not run in this release: the mutant draws with other seeds (the default
 draw passed), and the counter bit-26 survivor stays as listed in the
 README.
+
+full-7: release 1.0 from a fresh clone
+======================================
+
+A fresh clone of commit ``70baf49`` with an empty ``build/`` ran ``make
+views`` and the stages before sign-off (routing 2 hours 27 minutes at twelve
+threads). While it routed, the clone was fast-forwarded to commit
+``ee07f75``, which changes the post-route ECO stage (an incremental reroute
+branch that release 1.0 does not take, since its ECO makes only threshold
+voltage swaps) and adds release 1.1's flow. The ECO stage then ran with the
+new script and made the same six swaps. The final DEF equals the one of run
+full-6 byte for byte, and so do all five views under ``views/``.
+``signoff run signoff/l2_prefetch.toml --release`` then ran in the clone at
+that commit, with the three new faults of the path class script, and every
+own script ran on the same database.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      5 of 5 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 376 s
+   PASS  drc          3 of 3 items passed, 1438 s
+   PASS  gatesim      24 of 24 items passed, 1405 s
+   PASS  mutants      2 of 2 items passed, 1513 s
+   PASS  faults       13 of 13 items passed, 1339 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS l2_prefetch: 31 passed; not applicable: frozen, antenna, levels
+
+All 13 planted faults were caught, the three of the path class script
+(``paths_unknown_register``, ``paths_spef_truncated``,
+``paths_spef_missing``) included.
+
+The own scripts gave the figures of run full-6: skew 61.1 ps over 7,137 flops
+and 48 macro clock pins, insertion 211.4 to 272.5 ps, hold buffers 4.77%,
+SLVT 3.1%, utilization 51.9%, the floorplan check, the scan shift and reset
+simulations, the abstract, model and constraint checks, and every path
+classified. This is not yet the clean build of release 1.1's commit that
+the release needs: the clone built release 1.0 only, and release 1.1 was
+built in the working checkout (run eco-llc).
+
+eco-llc: release 1.1
+====================
+
+``flow/eco_llc_only.tcl`` on the final database of release 1.0 in the
+working checkout (14 cells added, none moved, 41 nets routed again), the
+post-route ECO stage (no change), finishing and views, then ``signoff run
+signoff/l2_prefetch_llc_only.toml --record`` (``runs/eco_llc_only.rst``).
+
+The ``--record`` run passed 29 checks, ``frozen`` included, and failed
+``rebuilt``, whose committed views came from an earlier edit. After ``make
+llc-hand-off`` a whole run with ``--release`` passed:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 268 s
+   PASS  routing      6 of 6 items passed, 757 s
+   PASS  drc          3 of 3 items passed, 1020 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS l2_prefetch_llc_only: 31 passed; not applicable: antenna, levels, faults
+
+Every own script passed on that database (``runs/eco_llc_only.rst``). The
+build was made stage by stage in the working checkout, and no fresh clone
+has built release 1.1 yet.

@@ -32,11 +32,33 @@ Run full-2 is the flow of commit `0782aff` (floorplan to routing). One clean bui
 | power at SS, workload activity | | 190.9 mW, estimate | full-6, sign-off |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS | full-6 |
 
-Nothing is open in `signoff/pending`, which is therefore absent. The weaknesses that remain are listed under Verification below, and the integration notes give the limits of the timing models (exact at the inputs only for the constraints' driving cell, nominal checks at the reset pins).
+### Release 1.1
+
+Release 1.1 adds CONTROL bit 2, "LLC only": while the core's copy of the bit is 1, every request that loads into the output register targets the LLC. It is made as an ECO on the routed database of release 1.0, as a block owner changes a block that the chip has already placed and timed (`runs/eco_llc_only.rst`). The RTL, model, testbench and document changes are one patch, `eco/llc_only.patch`, which make applies to a copy under `build/llc_only/src`, so `rtl/`, `model/` and `tb/` stay at release 1.0 and `make signoff` still rebuilds release 1.0 byte for byte. The patched specification and interface are in that copy. `flow/eco_llc_only.tcl` adds 14 cells on the released database (three scan flops, their logic, the read-back and the target term), moves no placed cell, hooks each new flop to the nearest leaf buffer of its own tree, stitches it after its neighbour in that neighbour's chain, and routes only the nets that it touched, with every other net held as fixed wiring (41 nets routed again, with three repair rounds). Its configuration, `signoff/l2_prefetch_llc_only.toml`, includes the same locked limits and adds a `[frozen]` table with the released database as its start (ports, pins, pin order, outline, placement and the clock tree apart from the three new sinks are kept) and the ECO's own goals (no cell moved, none removed, at least 14 added).
+
+Run eco-llc built release 1.1 in the working checkout on the final database of release 1.0, and `signoff run signoff/l2_prefetch_llc_only.toml --record` passed 29 checks, `[frozen]` included (14 cells added, 0 moved, 0 removed, 0 resized, 40 nets routed again), and failed only `rebuilt`: the views under `views/llc_only/` had been copied from an earlier edit of the same ECO. After `make llc-hand-off` the `rebuilt` check alone passed (5 of 5). A whole run with `--release` on the same database and views then ended in `SIGNOFF PASS` (31 checks passed, `frozen`, `rebuilt` and `record` included), and every own script passed on that database. The clean build that a release needs has not been made for 1.1: a fresh clone rebuilt release 1.0 (run full-7, byte for byte) but not the ECO, so release 1.1 is not yet signed off from one clean build. `make signoff` now builds both releases and runs both sign-offs and every own script on both databases.
+
+Release 1.0 was rebuilt from a fresh clone (run full-7): the final DEF and all five views came out equal to run full-6's byte for byte, and `signoff run --release` ended in `SIGNOFF PASS` (31 checks, 13 of 13 planted faults caught, the path class script's three new ones included) with every own script passing. The clone was made at `70baf49` and fast-forwarded to `ee07f75` while it routed; the commits between change no stage of release 1.0 up to routing (`runs/signoff.rst`).
+
+| target | specification | release 1.0 (full-7) | release 1.1 (eco-llc) |
+|---|---|---|---|
+| setup at SS, 1.0 GHz | slack at least 0 | +9.0 ps (`func`), +572 ps (`shift`) | +9.0 ps (`func`), +572 ps (`shift`) |
+| hold at FF and SS | slack at least 0 | +1.4 ps at FF, +10.5 ps at SS | +1.4 ps at FF, +10.5 ps at SS |
+| skew, flop to flop and flop to macro clock pin | at most 80 ps | 61.1 ps | 61.1 ps (7,138 flops, 48 macro clock pins) |
+| insertion delay | at most 350 ps | 211.4 to 272.5 ps | 211.4 to 272.5 ps |
+| hold buffers | at most 10% of cell area | 4.77% | 4.77% |
+| SLVT share of cells | at most 25% | 3.1% (1,363 of 44,312) | 3.1% (1,363 of 44,326) |
+| static IR drop | at most 3% per rail | 1.90%, estimate | 1.90%, estimate |
+| cells moved or removed | none (ECO goal) | | 0 and 0 (sign-off `frozen`) |
+| cells added | at least 14 (ECO goal) | | 14 |
+| nets routed again | | | 40 (sign-off's count) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, `--release`, 13 faults caught | SIGNOFF PASS, `--release` (31 checks, `frozen` included) |
+
+Nothing is open in `signoff/pending` for release 1.0. The weaknesses that remain are listed under Verification below, and the integration notes give the limits of the timing models (exact at the inputs only for the constraints' driving cell, nominal checks at the reset pins).
 
 ## Hand-off
 
-The abstract, the timing models and the constraints of each mode are committed under `views/` and compared by sign-off with the ones that `make views` rebuilds. Each timing model is written by `write_timing_model` and completed from the flat block's derated paths (`flow/timing_model.tcl`, `flow/timing_model_pins.tcl`), since the tool alone writes nominal checks and only the longest clock-to-output path (`runs/timing_model.rst`). The GDS (`build/final/l2_prefetch.gds`), the netlist (`build/final/l2_prefetch.v`) and the parasitics (`build/views/l2_prefetch_ss.spef`, `_ff.spef`) are build products. The abstract leaves the 24 reserved M7 bands open to the chip router. The macro clock arrivals are in `runs/clock_arrivals.rst`, and pins, supply straps, bands, clocks, resets and scan in `doc/integration.rst`.
+The abstract, the timing models and the constraints of each mode are committed under `views/` (release 1.0) and `views/llc_only/` (release 1.1, the same file and cell names) and compared by sign-off with the ones that `make views` and `make llc-views` rebuild. The abstract of release 1.1 equals release 1.0's. Its timing models move by up to +24.2 ps at SS on the APB input checks and by at most 1.4 ps elsewhere (`runs/eco_llc_only.rst`). Each timing model is written by `write_timing_model` and completed from the flat block's derated paths (`flow/timing_model.tcl`, `flow/timing_model_pins.tcl`), since the tool alone writes nominal checks and only the longest clock-to-output path (`runs/timing_model.rst`). The GDS (`build/final/l2_prefetch.gds`), the netlist (`build/final/l2_prefetch.v`) and the parasitics (`build/views/l2_prefetch_ss.spef`, `_ff.spef`) are build products. The abstract leaves the 24 reserved M7 bands open to the chip router. The macro clock arrivals are in `runs/clock_arrivals.rst`, and pins, supply straps, bands, clocks, resets and scan in `doc/integration.rst`.
 
 ## Verification
 
@@ -57,13 +79,15 @@ These survivors were analysed and change nothing at the ports under legal stimul
 
 Known weaknesses of the testbench: the clock crossings are checked through behaviour at the bounds; a control write under traffic is checked only when no earlier offer is in flight, because the wider bound of that case would need about 120 candidate models, and the candidate models assume one load edge for all traffic of a write; `pf_line_addr` and `pf_target` are not checked while `pf_valid` is low; the expected-prefetch checks of the pick and victim sections have no committed bad input of their own, since every fault tried there was caught earlier in `test=learning` by the stream traffic. Counter bit 26 stuck at 0 stays a survivor: SEARCHES_DROPPED grows by at most 28 in 64 cycles, so 2^26 drops take 153 million cycles, 17 minutes of Verilator for the block alone, which is too long for a make target.
 
+Release 1.1's testbench is the same bench with the patch applied: `test=controls` sets and clears the LLC-only bit under traffic within the bound, `test=apb` reads it back and writes it during an earlier offer, `test=reset_apb` and `test=reset_core` cover the resets and the write cut by a core reset (review finding L1). It passes 12 of 12 runs, with coverage at 100% of lines and branches and 29 of 30 and 18 of 20 mutants caught, the same three survivors as release 1.0. Its weaknesses: the first load after a core reset is not seen at the ports, only loads from the bound on; a write that changes the bit with the enables or the watermark during an offer is not checked under traffic; no fault that touches only the reload path was shown failing the reset checks; the mutant draw put no mutant in the new logic.
+
 The project's own simulations on run full-4: the scan shift simulation passes through all 16 chains of the routed netlist (556 shift cycles), and the four-state reset simulation in Icarus finds no control output unknown after reset.
 
 ## Test command
 
     make test
 
-`.ci/run` installs what is missing and calls it. It runs `signoff run signoff/l2_prefetch.toml --only lock,design,bench,mutants,coverage`, the flow through placement (`make synth floorplan scan place`), the placed-design gate (`flow/check_place.tcl`: no unconstrained endpoint, no unmatched constraint, legal macros, every supply pin connected), `signoff run --early` on the placed database, and the floorplan and scan check (`scripts/check_floorplan.tcl`). It takes about 15 minutes at four threads.
+`.ci/run` installs what is missing and calls it. It runs `signoff run signoff/l2_prefetch.toml --only lock,design,bench,mutants,coverage`, then applies `eco/llc_only.patch` to a copy and runs release 1.1's testbench (`make llc-bench`: lock, design and bench of `signoff/l2_prefetch_llc_only.toml`, 2 min 42 s here), the flow through placement (`make synth floorplan scan place`), the placed-design gate (`flow/check_place.tcl`: no unconstrained endpoint, no unmatched constraint, legal macros, every supply pin connected), `signoff run --early` on the placed database, and the floorplan and scan check (`scripts/check_floorplan.tcl`). It took about 15 minutes at four threads before the patched testbench was added, which adds about 3.
 
 ## Tools
 
@@ -83,6 +107,7 @@ The project needs the machine's `signoff` command (the sign-off), OpenROAD and O
 | `doc/` | specification, interface, design review |
 | `runs/` | table of runs and their records |
 | `tests/cases/` | bad inputs that the own checks must reject |
+| `eco/` | the patch of release 1.1 (RTL, model, testbench, specification and interface) |
 
 ## Make targets
 
@@ -100,7 +125,10 @@ The project needs the machine's `signoff` command (the sign-off), OpenROAD and O
 | `make hand-off` | the built abstract, timing models and constraints copied into `views/` |
 | `make check-abstract`, `make check-model`, `make check-sdc` | the abstract's pins, bands and supply straps; the timing models and the hand-off constraints against the flat block |
 | `make path-classes` | the 20 worst setup and hold paths and the worst slack by path class, in both modes at SS and FF |
-| `make signoff` | the level from an empty `build/` to GDS and views, ECO included, then the whole `signoff run` and every own script on the final database |
+| `make llc-source`, `make llc-synth`, `make llc-bench` | release 1.1's patched copy, its synthesis with the flow's settings, its testbench |
+| `make llc-edit llc-eco llc-final llc-views` | release 1.1's ECO on the released database, the post-route ECO stage, finishing and views |
+| `make llc-eco-timing`, `make llc-hand-off` | both modes at SS and FF before and after the ECO; release 1.1's views copied into `views/llc_only/` |
+| `make signoff` | both releases from an empty `build/` to GDS and views, ECOs included, then both sign-offs and every own script on both final databases |
 | `make pictures`, `make routed-picture` | the reduced pictures under `runs/` |
 
 `build/` is a link to a folder outside the checkout, made by hand and never committed.
