@@ -307,6 +307,7 @@ The own scripts on the same database:
    PASS model_ss: every port group within 2 ps or 2% of the flat slack
    PASS model_ff: every port group within 2 ps or 2% of the flat slack
    PASS sdc_func_ss, sdc_func_ff, sdc_shift_ss, sdc_shift_ff: self-contained, no warning, slacks as the source constraints
+   path classes: every path classified (both modes, SS and FF)
 
 Not done for release 1.1: the clean build of its commit from a fresh clone
 (release 1.0 was rebuilt that way, run full-7), and a ``make signoff`` run
