@@ -121,6 +121,12 @@ of this record ran from a shell loop of the same two steps, at six threads,
 on the routed edit, because the stage's loop took its two-session form after
 that edit was routed. 41 nets were routed again in all.
 
+The committed stage was then run whole on the same released database at
+eight threads (``openroad flow/eco_llc_only.tcl`` with the edit written to a
+scratch folder): routing, then the repair rounds of the table below from its own
+loop, in 816 s. Its database, chain list and list of touched nets came out
+byte for byte equal to the ones of this record.
+
 .. list-table::
    :header-rows: 1
 

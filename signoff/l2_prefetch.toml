@@ -207,3 +207,22 @@ command = "make -o build/final/l2_prefetch.odb path-classes"
 says = "cannot be read"
 needs = ["build/final/l2_prefetch.odb", "build/views/l2_prefetch_ss.spef", "build/views/l2_prefetch_ff.spef"]
 release = true
+
+# testbench checks on their bad inputs
+[[fault]]
+name = "control_offer_late"
+build = "patch -p1 --batch -d rtl < tests/cases/control_offer_late.patch"
+fails = "bench"
+release = true
+
+[[fault]]
+name = "latency_saturation_short"
+build = "patch -p1 --batch -d rtl < tests/cases/latency_saturation_short.patch"
+fails = "bench"
+release = true
+
+[[fault]]
+name = "timely_window_unwrapped"
+build = "patch -p1 --batch -d rtl < tests/cases/timely_window_unwrapped.patch"
+fails = "bench"
+release = true

@@ -118,3 +118,39 @@ max = 0
 [[goal]]
 figure = "cells_added"
 min = 14
+
+# testbench checks of the new bit on their bad inputs, planted in the patched copy
+[[fault]]
+name = "llc_only_target_ignored"
+build = "patch -p1 --batch -d build/llc_only/src/rtl < tests/cases/llc_only_target_ignored.patch"
+fails = "bench"
+needs = ["build/llc_only/src/patched"]
+release = true
+
+[[fault]]
+name = "llc_only_offer_lost"
+build = "patch -p1 --batch -d build/llc_only/src/rtl < tests/cases/llc_only_offer_lost.patch"
+fails = "bench"
+needs = ["build/llc_only/src/patched"]
+release = true
+
+[[fault]]
+name = "llc_only_read_back_lost"
+build = "patch -p1 --batch -d build/llc_only/src/rtl < tests/cases/llc_only_read_back_lost.patch"
+fails = "bench"
+needs = ["build/llc_only/src/patched"]
+release = true
+
+[[fault]]
+name = "llc_only_reset_set"
+build = "patch -p1 --batch -d build/llc_only/src/rtl < tests/cases/llc_only_reset_set.patch"
+fails = "bench"
+needs = ["build/llc_only/src/patched"]
+release = true
+
+[[fault]]
+name = "llc_only_reload_lost"
+build = "patch -p1 --batch -d build/llc_only/src/rtl < tests/cases/llc_only_reload_lost.patch"
+fails = "bench"
+needs = ["build/llc_only/src/patched"]
+release = true
