@@ -203,7 +203,9 @@ fix and the run that covers it, marked planned where it has not been run. The te
      - ``test=controls``, ``test=apb``, ``test=reset_apb`` and
        ``test=reset_core`` of the patched testbench (``make llc-bench``),
        pass, and each fails on a copy of the RTL whose target ignores the
-       bit, whose offer drops it or whose read-back loses it
+       bit, whose offer drops it or whose read-back loses it (release
+       faults of ``signoff/l2_prefetch_llc_only.toml``, with a reset value
+       of 0x7 and a reload offer without the bit)
    * - L3
      - The ECO adds a flop to chain 10 (476 to 477 flops, which then
        inverts) and two to chain 15 (66 to 68), but the plan named no chain
