@@ -94,27 +94,40 @@ early: $(PLACE)
 	$(call run_stage,early,build/signoff/early.log,signoff run $(SIGNOFF) --early $(PLACE) --out build/signoff/early -j $(THREADS))
 	@tail -n 8 build/signoff/early.log
 
-# CI entry: stops at the first step that fails
-TEST_STEPS := bench llc-bench place check-place early check-floorplan
+# CI entry: the testbench steps and the flow steps run side by side, each group in order and
+# stopping at its first failure; the target fails if either group failed
+TEST_BENCH_STEPS := bench llc-bench
+TEST_FLOW_STEPS := place check-place early check-floorplan
 
 test:
 	@mkdir -p build
-	@rm -f build/times.txt
-	@passed=0; \
-	for step in $(TEST_STEPS); do \
-	  if ! $(MAKE) --no-print-directory $$step; then \
-	    cat build/times.txt; \
-	    echo "test: $$passed passed, 1 failed"; \
-	    exit 1; \
-	  fi; \
-	  passed=$$((passed + 1)); \
-	done; \
-	cat build/times.txt; \
-	echo "test: $$passed passed, 0 failed"
+	@rm -f build/times.txt build/test_bench.log build/test_flow.log
+	@run_group() { \
+	  log=$$1; shift; \
+	  for step in "$$@"; do \
+	    if ! $(MAKE) --no-print-directory $$step >> $$log 2>&1; then \
+	      echo "test: $$step failed" >> $$log; \
+	      return 1; \
+	    fi; \
+	    echo "test: $$step passed" >> $$log; \
+	  done; \
+	}; \
+	run_group build/test_bench.log $(TEST_BENCH_STEPS) & \
+	bench=$$!; \
+	run_group build/test_flow.log $(TEST_FLOW_STEPS) & \
+	flow=$$!; \
+	failed=0; \
+	wait $$bench || failed=1; \
+	wait $$flow || failed=1; \
+	cat build/test_bench.log build/test_flow.log build/times.txt; \
+	passed=$$(cat build/test_bench.log build/test_flow.log | grep -c "^test: .* passed$$"); \
+	failures=$$(cat build/test_bench.log build/test_flow.log | grep -c "^test: .* failed$$"); \
+	echo "test: $$passed passed, $$failures failed"; \
+	exit $$failed
 
 clean:
 	rm -rf build/synth build/floorplan build/scan build/place build/signoff/bench build/signoff/early build/times.txt \
-	  build/llc_only/src build/llc_only/design.json build/signoff/llc_bench
+	  build/llc_only/src build/llc_only/design.json build/signoff/llc_bench build/test_bench.log build/test_flow.log
 
 # scan stitching
 STITCH := build/stitch/stitch.odb
