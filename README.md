@@ -77,9 +77,9 @@ These survivors were analysed and change nothing at the ports under legal stimul
 | an empty slot written with coverage 1 | an empty slot's coverage affects no victim choice and no state |
 | counter bit 26 stuck at 0 | the counter must reach 2^26 events, which no run of the bench's length does |
 
-Known weaknesses of the testbench: the clock crossings are checked through behaviour at the bounds; a control write under traffic is checked only when no earlier offer is in flight, because the wider bound of that case would need about 120 candidate models, and the candidate models assume one load edge for all traffic of a write; `pf_line_addr` and `pf_target` are not checked while `pf_valid` is low; the expected-prefetch checks of the pick and victim sections have no committed bad input of their own, since every fault tried there was caught earlier in `test=learning` by the stream traffic. Three bad inputs of release 1.0's bench are release faults of its configuration and each fails the bench: a control write loaded past the bound (`test=controls`), a fill latency that saturates too late and a timely window always taken as wrapped (`test=learning`). Counter bit 26 stuck at 0 stays a survivor: SEARCHES_DROPPED grows by at most 28 in 64 cycles, so 2^26 drops take 153 million cycles, 17 minutes of Verilator for the block alone, which is too long for a make target.
+Known weaknesses of the testbench: the clock crossings are checked through behaviour at the bounds; a control write under traffic is checked only when no earlier offer is in flight, because the wider bound of that case would need about 120 candidate models, and the candidate models assume one load edge for all traffic of a write; `pf_line_addr` and `pf_target` are not checked while `pf_valid` is low; the expected-prefetch checks of the pick and victim sections have no committed bad input of their own, since every fault tried there was caught earlier in `test=learning` by the stream traffic. Three bad inputs of release 1.0's bench are release faults of its configuration and each fails the bench: a control write loaded past the bound (`test=controls`), a fill latency that saturates too late and a timely window always taken as wrapped (`test=learning`). Counter bit 26 stuck at 0 stays a survivor: SEARCHES_DROPPED grows by at most 28 in 64 cycles, so 2^26 drops take 153 million cycles, 17 minutes of Verilator for the block alone, which is too long for a make target. The section of `test=learning` that wraps the time needs delta-table indices 0x50 to 0x59 and 0x5F unowned when it starts, which the bench does not state, so a section added ahead of it must use other indices.
 
-Release 1.1's testbench is the same bench with the patch applied: `test=controls` sets and clears the LLC-only bit under traffic within the bound, `test=apb` reads it back and writes it during an earlier offer, `test=reset_apb` and `test=reset_core` cover the resets and the write cut by a core reset (review finding L1). It passes 12 of 12 runs, with coverage at 100% of lines and branches and 29 of 30 and 18 of 20 mutants caught, the same three survivors as release 1.0. The mutant draw put no mutant in the new logic, so five bad inputs under `tests/cases/` are planted in the patched copy as release faults of its configuration, and each fails the bench: the target term without the bit and the offer without it (each failing `test=controls`, `apb`, `reset_apb` and `reset_core`), the read-back without it (`test=apb`, `reset_apb`, `reset_core`), a reset value of 0x7 (11 of 12 runs) and a reload offer without it while a write's offer keeps it (`test=reset_core` alone). Its weaknesses: the first load after a core reset is not seen at the ports, only loads from the bound on; a write that changes the bit with the enables or the watermark during an offer is not checked under traffic.
+Release 1.1's testbench is the same bench with the patch applied: `test=controls` sets and clears the LLC-only bit under traffic within the bound, `test=apb` reads it back and writes it during an earlier offer, `test=reset_apb` and `test=reset_core` cover the resets and the write cut by a core reset (review finding L1). It passes 12 of 12 runs, with coverage at 100% of lines and branches and 29 of 30 and 18 of 20 mutants caught, the same three survivors as release 1.0. The default mutant draw put no mutant in the new logic. The draws with seeds 1 to 3 on the same configuration caught 29, 30 and 28 of 30 and 19, 19 and 20 of 20, and seed 3 put one there (`llc_only` stuck at 1 in the target term), caught by `test=hop_queue`. Their survivors are of the kinds in the table above: the control crossing loading while the request is high and the counter request raised early (seed 1), counter bit 26 (seed 2), PC hash bit 8 and an empty slot written with coverage 1 (seed 3, the arm of `rtl/learner_merge.sv` for an entry started with one new delta). Five bad inputs under `tests/cases/` are planted in the patched copy as release faults of its configuration, and each fails the bench: the target term without the bit and the offer without it (each failing `test=controls`, `apb`, `reset_apb` and `reset_core`), the read-back without it (`test=apb`, `reset_apb`, `reset_core`), a reset value of 0x7 (11 of 12 runs) and a reload offer without it while a write's offer keeps it (`test=reset_core` alone). Its weaknesses: the first load after a core reset is not seen at the ports, only loads from the bound on; a write that changes the bit with the enables or the watermark during an offer is not checked under traffic.
 
 The project's own simulations on run full-4: the scan shift simulation passes through all 16 chains of the routed netlist (556 shift cycles), and the four-state reset simulation in Icarus finds no control output unknown after reset.
 
