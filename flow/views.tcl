@@ -33,8 +33,31 @@ if {$view_mode ne ""} {
   set output [open $sdc w]
   puts $output "# make views: constraints/$view_mode.sdc as read on the routed block by write_sdc"
   puts $output "# The reason for each exception is given beside it in the files under constraints/."
+  # write_sdc gives the macros' derates in no fixed order, so they follow the list of macros
+  set macro_derates [dict create]
+  foreach line $lines {
+    if {[regexp {^set_timing_derate .*\[get_lib_cells \{([^/]+)/} $line -> master]} {
+      dict lappend macro_derates $master $line
+    }
+  }
+  set derates_written 0
   foreach line $lines {
     if {[regexp {^#+$|^# Created by write_sdc} $line]} {
+      continue
+    }
+    if {[regexp {^set_timing_derate .*\[get_lib_cells \{} $line]} {
+      if {!$derates_written} {
+        foreach master $macro_masters {
+          if {[dict exists $macro_derates $master]} {
+            puts $output [join [dict get $macro_derates $master] \n]
+            dict unset macro_derates $master
+          }
+        }
+        if {[dict size $macro_derates] > 0} {
+          error "derates on cells outside the macro list: [dict keys $macro_derates]"
+        }
+        set derates_written 1
+      }
       continue
     }
     puts $output $line
