@@ -315,8 +315,10 @@ The own scripts on the same database:
    PASS sdc_func_ss, sdc_func_ff, sdc_shift_ss, sdc_shift_ff: self-contained, no warning, slacks as the source constraints
    path classes: every path classified (both modes, SS and FF)
 
-Not done for release 1.1: the clean build of its commit from a fresh clone
-(release 1.0 was rebuilt that way, run full-7), and a ``make signoff`` run
-that builds the ECO from the released database in one go. The edit of this
-record was made by the script's stages run one by one in the working
-checkout.
+Run full-8 built release 1.1 again from a fresh clone, with ``make signoff``
+building release 1.0 and then the ECO on its final database. The edit's
+database and chain list came out equal to the ones of this record byte for
+byte, ``signoff run signoff/l2_prefetch_llc_only.toml --release`` ended in
+``SIGNOFF PASS`` (32 checks, ``frozen`` and five planted faults included)
+with the figures above, and every own script gave the figures above
+(``runs/signoff.rst``).

@@ -219,3 +219,13 @@ figure.
      - 0
      - 10,000 (design area)
      - `ECO llc-only <eco_llc_only.rst>`_, `sign-off <signoff.rst>`_
+   * - full-8 (clean build, releases 1.0 and 1.1)
+     - 20
+     - ``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone of commit ``924d96d`` with an empty ``build/``, fast-forwarded to ``c64ee28`` while it routed and to ``f659b1f`` once its views were built: release 1.0's DEF and views equal to the committed ones, release 1.1's edit database and chain list equal to eco-llc's; the make's sign-off of 1.1 failed ``rebuilt`` on the derate order in the constraint files and was stopped; after the fix, ``--release`` of 1.1 SIGNOFF PASS (32 checks, 5 of 5 faults), 1.0 SIGNOFF PASS (31 checks, 16 of 16 faults), every own script passing on both
+     - +9.0 (sign-off, func, both releases)
+     - 0
+     - +1.4 (sign-off, both releases)
+     - 0
+     - 0
+     - 9,998 (1.0) and 10,000 (1.1), design area
+     - `sign-off <signoff.rst>`_

@@ -421,3 +421,103 @@ llc-hand-off`` a whole run with ``--release`` passed:
 Every own script passed on that database (``runs/eco_llc_only.rst``). The
 build was made stage by stage in the working checkout, and no fresh clone
 has built release 1.1 yet.
+
+full-8: releases 1.0 and 1.1 from a fresh clone
+===============================================
+
+A fresh clone of commit ``924d96d`` with an empty ``build/`` and the locked
+limits beside it ran ``make signoff SIGNOFF_FLAGS=--release``, which builds
+release 1.0, then release 1.1 as the ECO on its final database, runs both
+sign-offs side by side and then every own script on both final databases.
+While it placed and routed, the clone was fast-forwarded to commit
+``c64ee28``. The two commits between add the testbench's release faults to
+both sign-off configurations with their bad inputs under ``tests/cases/``,
+and change the design review, so no stage that had run had changed inputs.
+The patched copy's synthesis (``make llc-synth``) was made by a second make
+in the clone while routing ran, and the main make then found it up to date.
+Its netlist equals the working checkout's apart from the build folder's
+name in the source attributes.
+
+Routing took 8,743 s at twelve threads. Release 1.0's final DEF and all five
+views came out equal to the committed ones byte for byte, and the ECO stage
+made the same six swaps. ``flow/eco_llc_only.tcl`` ran whole in 784 s (41
+nets routed again, repair rounds 2 to 4 and a clean check in round 5), and
+its database and chain list equal those of run eco-llc byte for byte.
+
+Release 1.1's sign-off then failed ``rebuilt`` on both constraint files:
+
+.. code-block:: text
+
+   FAIL  rebuilt      3 of 5 items passed, 1 s
+           fail views/llc_only/l2_prefetch_func.sdc: differs from build/llc_only/views/l2_prefetch_func.sdc
+           fail views/llc_only/l2_prefetch_shift.sdc: differs from build/llc_only/views/l2_prefetch_shift.sdc
+
+The only difference was the order of the two macros' derate lines.
+``write_sdc`` gives the lines of a ``get_lib_cells`` pattern in no fixed
+order, and the committed files came from an earlier session that wrote
+``fakeregfile_128x64`` first. ``flow/views.tcl`` now writes those lines in
+the order of the flow's macro list (commit ``f659b1f``), and the committed
+constraints of release 1.1 are the ones of this build. The fixed script,
+run on the clone's two final databases, wrote all four constraint files
+equal to the clone's byte for byte, release 1.0's equal to the committed
+ones. That sign-off run was stopped, so the make reports it as failed, the clone
+was fast-forwarded to ``f659b1f``, and ``signoff run
+signoff/l2_prefetch_llc_only.toml --release`` ran on the same build beside
+the make, which went on with release 1.0's sign-off and the own scripts.
+
+.. code-block:: text
+
+   PASS  rebuilt      5 of 5 items passed, 1 s
+   PASS  frozen       7 of 7 items passed, 207 s
+   PASS  slack        36 of 36 items passed, 482 s
+   PASS  bench        16 of 16 items passed, 1322 s
+   PASS  routing      6 of 6 items passed, 1456 s
+   PASS  drc          3 of 3 items passed, 1537 s
+   PASS  mutants      2 of 2 items passed, 1598 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  faults       5 of 5 items passed, 318 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS l2_prefetch_llc_only: 32 passed; not applicable: antenna, levels
+
+Release 1.0's sign-off in the make, whose configuration and views are the
+same at both commits:
+
+.. code-block:: text
+
+   PASS  rebuilt      5 of 5 items passed, 1 s
+   PASS  gatesim      24 of 24 items passed, 1415 s
+   PASS  mutants      2 of 2 items passed, 1549 s
+   PASS  faults       16 of 16 items passed, 1257 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS l2_prefetch: 31 passed; not applicable: frozen, antenna, levels
+
+All 16 planted faults of release 1.0 and all five of release 1.1 were
+caught, the eight bench faults among them. A ``--record`` run of release
+1.1 on the same build (``SIGNOFF PASS``, 30 checks) wrote the figures that
+``runs/signoff.csv`` already held, with no change. Release 1.1's figures
+equal run eco-llc's: 14 cells added, 0 moved, 0 removed, 0 resized, 40 nets
+routed again, setup +9.0 ps at SS, hold +1.4 ps at FF, clock skew 56.8 ps,
+IR drop 1.90% and power 190.9 mW (estimates).
+
+The own scripts passed on both final databases: on release 1.1 skew 61.1 ps
+over 7,138 flops and 48 macro clock pins, insertion 211.4 to 272.5 ps, hold
+buffers 4.77%, SLVT 3.1% (1,363 of 44,326 cells), the scan shift through 16
+chains in 557 cycles, the reset simulation, the abstract, model and
+constraint checks, and every path classified; on release 1.0 the figures of
+run full-7 (skew 61.1 ps over 7,137 flops and 48 macro clock pins, hold
+buffers 4.77%, SLVT 3.1% of 44,312 cells, 556 shift cycles), utilization
+51.9% and the floorplan check.
+Release 1.1's own scripts ran once beside the make, from a script of the
+same make calls, and then again in the make. The make ended as follows,
+with the stopped sign-off of 1.1 as its only failure:
+
+.. code-block:: text
+
+   path classes: every path classified
+   signoff: failed: signoff-llc-only
+
+Not done: one ``make signoff`` that passes from a fresh clone of
+``f659b1f`` without a stop. The build of this record is that commit's in
+every input, with the constraint files written by the earlier script and
+equal to the fixed script's output, but its make reported release 1.1's
+stopped sign-off as failed.
