@@ -87,7 +87,7 @@ The project's own simulations on run full-4: the scan shift simulation passes th
 
     make test
 
-`.ci/run` installs what is missing and calls it. Two groups of steps run side by side, each in order and stopping at its first failure. The testbench group runs `signoff run signoff/l2_prefetch.toml --only lock,design,bench,mutants,coverage`, then applies `eco/llc_only.patch` to a copy and runs release 1.1's testbench (`make llc-bench`: lock, design and bench of `signoff/l2_prefetch_llc_only.toml`). The flow group runs the flow through placement (`make synth floorplan scan place`), the placed-design gate (`flow/check_place.tcl`: no unconstrained endpoint, no unmatched constraint, legal macros, every supply pin connected), `signoff run --early` on the placed database, and the floorplan and scan check (`scripts/check_floorplan.tcl`). Run one after the other, the steps took 1,497 s in CI.
+`.ci/run` installs what is missing and calls it. Two groups of steps run side by side, each in order and stopping at its first failure. The testbench group runs `signoff run signoff/l2_prefetch.toml --only lock,design,bench,mutants,coverage`, then applies `eco/llc_only.patch` to a copy and runs release 1.1's testbench (`make llc-bench`: lock, design and bench of `signoff/l2_prefetch_llc_only.toml`). The flow group runs the flow through placement (`make synth floorplan scan place`), the placed-design gate (`flow/check_place.tcl`: no unconstrained endpoint, no unmatched constraint, legal macros, every supply pin connected), `signoff run --early` on the placed database, and the floorplan and scan check (`scripts/check_floorplan.tcl`). With the groups side by side, CI took 947 s, against 1,497 s with the steps one after the other.
 
 ## Tools
 
