@@ -322,3 +322,6 @@ byte, ``signoff run signoff/l2_prefetch_llc_only.toml --release`` ended in
 ``SIGNOFF PASS`` (32 checks, ``frozen`` and five planted faults included)
 with the figures above, and every own script gave the figures above
 (``runs/signoff.rst``).
+
+Run full-9, one ``make signoff`` without a stop on a fresh clone of
+``f659b1f``, gave the same database, views, sign-off and figures.

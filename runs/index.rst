@@ -229,3 +229,13 @@ figure.
      - 0
      - 9,998 (1.0) and 10,000 (1.1), design area
      - `sign-off <signoff.rst>`_
+   * - full-9 (clean build, release 1.1 commit)
+     - 20
+     - one ``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone of commit ``f659b1f`` with an empty ``build/``, with no stop: both releases' DEF and views equal to the committed ones, 1.0 SIGNOFF PASS (31 checks, 16 of 16 faults), 1.1 SIGNOFF PASS (32 checks, ``frozen`` and 5 of 5 faults), every own script passing on both; ``--record`` of both left ``runs/signoff.csv`` unchanged
+     - +9.0 (sign-off, func, both releases)
+     - 0
+     - +1.4 (sign-off, both releases)
+     - 0
+     - 0
+     - 9,998 (1.0) and 10,000 (1.1), design area
+     - `sign-off <signoff.rst>`_

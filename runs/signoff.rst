@@ -521,3 +521,70 @@ Not done: one ``make signoff`` that passes from a fresh clone of
 every input, with the constraint files written by the earlier script and
 equal to the fixed script's output, but its make reported release 1.1's
 stopped sign-off as failed.
+
+full-9: one make signoff from a fresh clone of release 1.1
+==========================================================
+
+A fresh clone checked out at commit ``f659b1f`` (release 1.1), with an empty
+``build/`` and the locked limits beside it, ran ``make signoff
+SIGNOFF_FLAGS=--release`` once, from 04:00 to 08:20, with no stop and no
+second make beside it. The make built release 1.0, then release 1.1 as the
+ECO on its final database and the patched copy's synthesis, ran both
+sign-offs side by side and then every own script on both final databases.
+
+.. code-block:: text
+
+   synth: 176 s
+   place: 630 s
+   cts: 379 s
+   route: 8215 s
+   route: 0 router violations
+   llc-edit: 551 s
+   llc_only: 41 nets routed again in all
+   llc-synth: 104 s
+   SIGNOFF PASS l2_prefetch: 31 passed; not applicable: frozen, antenna, levels
+   SIGNOFF PASS l2_prefetch_llc_only: 32 passed; not applicable: antenna, levels
+   signoff: every step passed
+
+Routing took 8,215 s at twelve threads. Release 1.0's final DEF has the
+checksum of the working build, and its five views equal the committed ones
+byte for byte. The ECO script repaired in rounds 2 to 4 and was clean in
+round 5, as in run full-8, and release 1.1's final database and five views
+equal the working build's and the committed ones byte for byte. Both
+sign-offs ran with ``--release``.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      5 of 5 items passed, 0 s
+   PASS  gatesim      24 of 24 items passed, 1060 s
+   PASS  mutants      2 of 2 items passed, 1138 s
+   PASS  faults       16 of 16 items passed, 1016 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS l2_prefetch: 31 passed; not applicable: frozen, antenna, levels
+
+   PASS  rebuilt      5 of 5 items passed, 0 s
+   PASS  frozen       7 of 7 items passed, 235 s
+           note: clock_tree: frozen.except allows 3 changes
+   PASS  gatesim      24 of 24 items passed, 1092 s
+   PASS  mutants      2 of 2 items passed, 1191 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  faults       5 of 5 items passed, 278 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS l2_prefetch_llc_only: 32 passed; not applicable: antenna, levels
+
+Release 1.1's report gives 14 cells added, 0 moved, 0 removed, 0 resized and
+40 nets routed again. Both releases have setup +9.0 ps at SS and hold +1.4 ps
+at FF, with IR drop 1.90% and power 190.9 mW as estimates.
+
+The own scripts passed on both final databases with the figures of run
+full-8: skew 61.1 ps over 7,137 flops (1.0) and 7,138 flops (1.1) and 48
+macro clock pins, insertion 211.4 to 272.5 ps, hold buffers 4.77%, SLVT
+3.1% (1,363 of 44,312 and of 44,326 cells), the scan shift through 16 chains
+in 556 and 557 cycles, the reset simulation, the abstract, model and
+constraint checks, every path classified in both modes at SS and FF,
+utilization 51.9% and the floorplan check.
+
+A ``--record`` run of each configuration on the same build then ended in
+``SIGNOFF PASS`` (29 and 30 checks) and wrote the figures that
+``runs/signoff.csv`` already held, with no change.

@@ -8,7 +8,7 @@ The picture is the routed design of run full-2, unchanged in its layout by the E
 
 ## Status
 
-The block is signed off, and release 1.0 is commit `9d1fd9f`. Release 1.1, commit `f659b1f`, adds the LLC-only control bit as an ECO on release 1.0's routed database and is described below. Run full-6 built the level from an empty `build/` (flow inputs equal to that commit's), and `make signoff` with `--release` at that commit ended in `SIGNOFF PASS` (31 checks passed, frozen, antenna and levels not applicable), with all ten planted faults caught and every own script passing on the same database, the check of the timing models against the flat block included. The build was made in a new checkout, not in a fresh clone of the release commit, because the commits between change no flow input (`runs/signoff.rst`). The ECO stage takes the routed design and gives every register file input 5 ps of hold margin beyond the uncertainty with six threshold-voltage swaps and no routing change. Figures that rest on the macros' typical-only timing and power views are estimates.
+The block is signed off. Release 1.0 is commit `9d1fd9f`, and release 1.1, commit `f659b1f`, adds the LLC-only control bit as an ECO on release 1.0's routed database and is described below. Run full-9, one `make signoff SIGNOFF_FLAGS=--release` on a fresh clone of `f659b1f` with an empty `build/` and no stop, rebuilt both releases (DEF and views equal to the committed ones byte for byte) and ended in `SIGNOFF PASS` for each, with every planted fault caught and every own script passing (`runs/signoff.rst`). The ECO stage takes the routed design and gives every register file input 5 ps of hold margin beyond the uncertainty with six threshold-voltage swaps and no routing change. Figures that rest on the macros' typical-only timing and power views are estimates.
 
 The RTL is frozen at commit `b1ff01e`, the last commit that changes `rtl/`. From then on an RTL change needs a reason from a report, a review or a failing test. The outline was fixed at the freeze: the die is 184.14 x 92.07 um (16,954 um2, also a goal of the locked limits) and the core, one row inside the die at the north and south edges, is 184.14 x 91.53 um (16,854 um2), at 51.9% starting utilization.
 
@@ -36,11 +36,11 @@ Run full-2 is the flow of commit `0782aff` (floorplan to routing). One clean bui
 
 Release 1.1 adds CONTROL bit 2, "LLC only": while the core's copy of the bit is 1, every request that loads into the output register targets the LLC. It is made as an ECO on the routed database of release 1.0, as a block owner changes a block that the chip has already placed and timed (`runs/eco_llc_only.rst`). The RTL, model, testbench and document changes are one patch, `eco/llc_only.patch`, which make applies to a copy under `build/llc_only/src`, so `rtl/`, `model/` and `tb/` stay at release 1.0 and `make signoff` still rebuilds release 1.0 byte for byte. The patched specification and interface are in that copy. `flow/eco_llc_only.tcl` adds 14 cells on the released database (three scan flops, their logic, the read-back and the target term), moves no placed cell, hooks each new flop to the nearest leaf buffer of its own tree, stitches it after its neighbour in that neighbour's chain, and routes only the nets that it touched, with every other net held as fixed wiring (41 nets routed again, with three repair rounds). Its configuration, `signoff/l2_prefetch_llc_only.toml`, includes the same locked limits and adds a `[frozen]` table with the released database as its start (ports, pins, pin order, outline, placement and the clock tree apart from the three new sinks are kept) and the ECO's own goals (no cell moved, none removed, at least 14 added).
 
-Release 1.1 is commit `f659b1f`. Run full-8 built both releases from a fresh clone with an empty `build/` (`make signoff SIGNOFF_FLAGS=--release`, the clone made at `924d96d` and fast-forwarded while it ran, `runs/signoff.rst`). Release 1.0's final DEF and all five views came out equal to the committed ones byte for byte, and the ECO script, run whole, gave the database and chain list of run eco-llc byte for byte. On that build `signoff run signoff/l2_prefetch_llc_only.toml --release` ended in `SIGNOFF PASS` (32 checks passed: `frozen` with 14 cells added, 0 moved, 0 removed, 0 resized and 40 nets routed again, 5 of 5 planted faults caught, `rebuilt` and `record` among them), release 1.0's sign-off in the make ended in `SIGNOFF PASS` (31 checks, 16 of 16 faults caught), and every own script passed on both final databases. A `--record` run of 1.1 wrote the figures that `runs/signoff.csv` already held. The make's own sign-off of 1.1 had failed `rebuilt` first, because `write_sdc` writes the macros' derate lines in no fixed order and the committed constraints of 1.1 had them the other way round. `flow/views.tcl` now orders them, the committed files are the build's, and the fixed script reproduces all four constraint files of the build byte for byte. That sign-off was stopped, so one `make signoff` that passes from a fresh clone of `f659b1f` without a stop is still to be run.
+Release 1.1 is commit `f659b1f`. Run full-8 built both releases from a fresh clone with an empty `build/` (`make signoff SIGNOFF_FLAGS=--release`, the clone made at `924d96d` and fast-forwarded while it ran, `runs/signoff.rst`). Release 1.0's final DEF and all five views came out equal to the committed ones byte for byte, and the ECO script, run whole, gave the database and chain list of run eco-llc byte for byte. On that build `signoff run signoff/l2_prefetch_llc_only.toml --release` ended in `SIGNOFF PASS` (32 checks passed: `frozen` with 14 cells added, 0 moved, 0 removed, 0 resized and 40 nets routed again, 5 of 5 planted faults caught, `rebuilt` and `record` among them), release 1.0's sign-off in the make ended in `SIGNOFF PASS` (31 checks, 16 of 16 faults caught), and every own script passed on both final databases. A `--record` run of 1.1 wrote the figures that `runs/signoff.csv` already held. The make's own sign-off of 1.1 had failed `rebuilt` first, because `write_sdc` writes the macros' derate lines in no fixed order and the committed constraints of 1.1 had them the other way round. `flow/views.tcl` now orders them, the committed files are the build's, and the fixed script reproduces all four constraint files of the build byte for byte. That sign-off was stopped. Run full-9 then ran one `make signoff SIGNOFF_FLAGS=--release` on a fresh clone of `f659b1f` without a stop: both sign-offs ended in `SIGNOFF PASS` (31 and 32 checks, 16 of 16 and 5 of 5 faults) and every own script passed, with the figures below.
 
 Release 1.0 was also rebuilt from a fresh clone in run full-7, with the same DEF and views (`SIGNOFF PASS` with `--release`, 13 of 13 faults then).
 
-| target | specification | release 1.0 (full-8) | release 1.1 (full-8) |
+| target | specification | release 1.0 (full-9) | release 1.1 (full-9) |
 |---|---|---|---|
 | setup at SS, 1.0 GHz | slack at least 0 | +9.0 ps (`func`), +572 ps (`shift`) | +9.0 ps (`func`), +572 ps (`shift`) |
 | hold at FF and SS | slack at least 0 | +1.4 ps at FF, +10.5 ps at SS | +1.4 ps at FF, +10.5 ps at SS |
