@@ -20,7 +20,8 @@ Ports
 Budgets are input or output delays in the ``func`` mode against the mean
 clock arrival at the port registers. In the ``shift`` mode every port other
 than the clocks and resets has a 4 ns delay against its scan clock, and in
-``func`` the scan ports have 400 ps against ``clk``. Every output leaves a
+``func`` the scan ports have 400 ps against the clock of their chain
+(``apb_clk`` for ``scan_in[15]`` and ``scan_out[15]``). Every output leaves a
 register, except that ``pf_valid`` is the output register ANDed with the
 last stage of the core reset synchronizer, so that the request is withdrawn
 in the same cycle as ``dmd_ready``. No path runs from an input port to an
@@ -175,19 +176,19 @@ output port.
      - in
      - 1
      - south
-     - 4 ns
+     - 400 ps
      - scan shift enable, also the test enable of every clock gate
    * - ``scan_in``
      - in
      - 16
      - south
-     - 4 ns
+     - 400 ps
      - chain inputs, read by nothing in the RTL and stitched in the flow
    * - ``scan_out``
      - out
      - 16
      - south
-     - 4 ns
+     - 400 ps
      - chain outputs, 0 in the RTL and stitched in the flow
    * - ``clk``
      - in
@@ -220,8 +221,8 @@ Handshakes
 ``dmd_ready`` and ``fill_ready`` are the last stage of the core reset
 synchronizer and depend on nothing else. Out of reset they stay high, so one
 demand and one fill are accepted in every cycle. If ``rst_n`` is first
-sampled low at edge *e*, both are low from edge *e* + 1, and no demand or fill
-is accepted from that edge on. They rise in the same way one edge after
+sampled low at edge *e*, both fall at edge *e* + 1, the last edge at which a
+demand or fill can be accepted. One accepted there is lost to the reset. They rise in the same way one edge after
 ``rst_n`` is first sampled high, in the first cycle in which the core runs.
 
 ``dmd_hit_prefetched`` = 1 with ``dmd_hit`` = 0 is not allowed at the port.
@@ -275,8 +276,9 @@ the ``clk`` domain, wrap, and are cleared by the core reset only.
      - RO
      - see fields
      - [0] core in reset, as synchronized into ``apb_clk`` (up to 3 cycles
-       late), [1] a control offer to the core is in flight (0 during an APB
-       reset), [31:2] 0
+       late), [1] 1 from the completion of a CONTROL or WATERMARK write,
+       the end of an APB reset or the start of a reload offer, until the APB
+       side sees the core's acknowledge of the last offer fall, [31:2] 0
    * - 0x010
      - PF_ISSUED
      - RO
@@ -379,7 +381,8 @@ Bounds
    * - counter read cut by a core reset
      - 12 ``apb_clk`` cycles from the start of the access phase
    * - first load of the core's copies after a core reset
-     - 6 ``apb_clk`` + 8 ``clk`` cycles after ``dmd_ready`` rises
+     - 6 ``apb_clk`` + 8 ``clk`` cycles after ``dmd_ready`` rises, or after
+       the APB reset ends if that is later
    * - core's copies at their defaults after an APB reset
      - 6 ``apb_clk`` + 8 ``clk`` cycles after the APB reset ends
    * - STATUS bit 0 following the core reset

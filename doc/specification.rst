@@ -20,7 +20,7 @@ delta stays inside the page of the access that produced it, and no prefetch
 crosses a page.
 
 The block is one flat ASAP7 design clocked at 1.0 GHz. It contains about
-50,000 standard cells, the history store macros and four delta table macros.
+39,000 standard cells, the history store macros and four delta table macros.
 It accepts one demand and one fill in every cycle and starts one history
 search in every cycle. The ports, registers and the outcome of every
 collision seen at the ports are specified in the companion document
@@ -264,7 +264,9 @@ one cycle earlier enters into the queue in the same cycle. The survivors
 enter the prefetch queue in slot order, as many as there are free entries at
 the start of the cycle. A request that leaves the queue in the same cycle
 makes no room. Every candidate that enters the queue is written into the
-filter in the same cycle, replacing the oldest entry. Every dropped
+filter in the same cycle, replacing the oldest entry. A candidate is
+compared with the filter as it stands before the previous demand's admissions
+are written, so an entry that they replace still drops it. Every dropped
 candidate (filter match, match with the previous demand, or no room) is
 counted. Disabling issue stops new candidates, and the requests already
 queued still leave.
@@ -303,10 +305,10 @@ Units
    * - history store
      - ``HISTORY_WAYS`` ways, one ``sram_32x46`` each with its own compare
        logic, FIFO pointer and data count per set
-     - 16 macros, pointer and count per set in flops
+     - ``HISTORY_WAYS`` macros (20), pointer and count per set in flops
    * - search scheduler
      - starts one search a cycle, holds up to four hit-on-prefetched
-       searches that wait for a cycle without a fill
+       searches that wait for a cycle without a fill search
      - 4-entry queue
    * - learner
      - removes duplicate deltas, orders them youngest first, matches them
@@ -338,7 +340,8 @@ wrappers ``sram_32x46``, ``sram_128x64``, ``clock_gate`` and
 Search scheduler
 ----------------
 
-One search starts in each cycle. A fill takes priority, then the head of the
+One search starts in each cycle. A fill that starts a search takes priority,
+then the head of the
 hit-on-prefetched wait queue, then a hit-on-prefetched demand accepted at the
 last edge. A hit-on-prefetched demand that neither starts nor finds room in
 the 4-entry queue is dropped and counted. Room is counted before the start of
@@ -503,7 +506,8 @@ of its own clock. No flop has an asynchronous reset.
        counters are cleared. After the reset the core accepts traffic at
        once, and learns and issues from the first load of its copies, which
        arrives within 6 ``apb_clk`` cycles plus 8 ``clk`` cycles of the
-       first cycle with ``dmd_ready`` high.
+       first cycle with ``dmd_ready`` high, or of the end of an APB reset
+       if that is later.
      - The APB registers keep their values. STATUS bit 0 follows the reset
        with a lag of up to 3 ``apb_clk`` cycles. Counter reads complete with
        an error while the core is in reset, and a read that the reset cuts
@@ -547,7 +551,8 @@ the macros 10%, because their timing view is typical only. Every target holds
 at SS (0.63 V, 100 C), and hold also holds at FF. In ``shift`` (``scan_en``
 = 1) every port other than the clocks and resets has a 4 ns input or output
 delay against its scan clock. In ``func`` the scan ports get 400 ps against
-``clk``, the budget of the west ports, so that no endpoint is unconstrained.
+the clock of their chain (``apb_clk`` for ``scan_in[15]`` and
+``scan_out[15]``), the budget of the west ports, so that no endpoint is unconstrained.
 A 4 ns delay on a 1 ns clock would leave every stitched scan path 3 ns short
 in ``func``, although no such path is used there.
 The resets reach only their synchronizers, whose first stages are bounded
@@ -905,10 +910,10 @@ straps across its M4 supply pins.
 
 Static IR drop is held to 3% of 0.63 V, 18.9 mV per rail, at the SS corner,
 measured from the M9 supply pins. The chip grid above those pins has its own
-share of the chip's budget, because the drops of the levels add. The 16
+share of the chip's budget, because the drops of the levels add. The 20
 history macros are taken at 1.5 mW each and the four delta macros at 2.5 mW
-each, 34 mW of the roughly 60 mW (about 95 mA) that the block is expected to
-draw (estimate). The history rows draw 12 mW each along the core edges, so
+each, 40 mW of the roughly 60 mW (about 95 mA) that the block is expected to
+draw (estimate). The history rows draw 15 mW each along the core edges, so
 the mesh over them is no coarser than over the logic. A single wide M7 band
 over a history row would raise the drop there to about 48 mV (estimate),
 which is why the reservation is spread in narrow bands.

@@ -1,8 +1,6 @@
-diff --git a/doc/interface.rst b/doc/interface.rst
-index 2deae2f..5e78e26 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -239,10 +239,12 @@ the queue is empty and the output register is free or ``pf_ready`` is high.
+@@ -240,10 +240,12 @@
  Requests leave in the order in which they entered the queue, and the
  candidates of one demand in slot order.
  
@@ -19,7 +17,7 @@ index 2deae2f..5e78e26 100644
  
  Registers
  =========
-@@ -264,7 +266,7 @@ the ``clk`` domain, wrap, and are cleared by the core reset only.
+@@ -265,7 +267,7 @@
       - CONTROL
       - RW
       - 0x3
@@ -28,7 +26,7 @@ index 2deae2f..5e78e26 100644
     * - 0x004
       - WATERMARK
       - RW
-@@ -358,8 +360,11 @@ the core. The core's copy takes them within 2 ``apb_clk`` cycles plus 4
+@@ -360,8 +362,11 @@
  write's access phase follows the old values, traffic accepted after the
  bound follows the new ones, and traffic in between may follow either. A
  hit-on-prefetched search waiting in the queue follows the learn enable in
@@ -42,7 +40,7 @@ index 2deae2f..5e78e26 100644
  
  Bounds
  ------
-@@ -398,15 +403,19 @@ cleared. The APB registers keep their values, and a control write made during
+@@ -401,15 +406,19 @@
  the core reset completes normally and reaches the core with the reload. From
  the first cycle after the reset the core accepts demands and fills, and the
  tracker records misses, but the core neither learns nor issues until the
@@ -65,7 +63,7 @@ index 2deae2f..5e78e26 100644
  APB reset the APB side offers the default values, and the core takes them
  within the bound above.
  
-@@ -467,6 +476,22 @@ Requests on different resources are independent, and their order is free.
+@@ -470,6 +479,22 @@
     * - watermark change or occupancy change with a request on the port
       - The request keeps its target until it is taken. The next load uses
         the values of the cycle before it.
@@ -88,11 +86,9 @@ index 2deae2f..5e78e26 100644
     * - APB access while the core is in reset
       - Counter reads complete with an error and zero data. Every other
         access completes normally, and control writes reach the core with the
-diff --git a/doc/specification.rst b/doc/specification.rst
-index 317ee47..7de851e 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -270,8 +270,10 @@ counted. Disabling issue stops new candidates, and the requests already
+@@ -272,8 +272,10 @@
  queued still leave.
  
  The output register takes the head of the queue whenever it is empty or
@@ -105,7 +101,7 @@ index 317ee47..7de851e 100644
  registered ``mshr_occupancy`` is above the watermark, and the L2 otherwise.
  The occupancy register samples the port at every ``clk`` edge, so the load at
  edge *e* compares the value sampled at edge *e* - 1 with the core's copy of
-@@ -455,7 +457,7 @@ Control and clock crossings
+@@ -458,7 +460,7 @@
  ===========================
  
  The APB registers in the ``apb_clk`` domain hold the controls (issue enable,
@@ -114,7 +110,7 @@ index 317ee47..7de851e 100644
  counts of prefetches issued, prefetches used, dropped candidates and dropped
  searches, which are kept in the ``clk`` domain. The register map, responses
  and bounds are given in "l2_prefetch interface".
-@@ -466,7 +468,9 @@ core synchronizes the request, loads its copy on the rising request and
+@@ -469,7 +471,9 @@
  raises its acknowledge, and both return to zero in turn. A write of a control
  starts an offer of all control values, or is offered when the handshake in
  flight ends. After its own reset the core holds a reload request until the
@@ -125,11 +121,9 @@ index 317ee47..7de851e 100644
  load the core accepts demands and fills but neither learns nor issues. The
  end of an APB reset makes the APB side offer its default values.
  
-diff --git a/model/l2_prefetch_model.sv b/model/l2_prefetch_model.sv
-index 870600b..4a07b75 100644
 --- a/model/l2_prefetch_model.sv
 +++ b/model/l2_prefetch_model.sv
-@@ -22,6 +22,7 @@ module l2_prefetch_model #(
+@@ -22,6 +22,7 @@
    input  logic        control_issue_enable,
    input  logic        control_learn_enable,
    input  logic [5:0]  control_watermark,
@@ -137,7 +131,7 @@ index 870600b..4a07b75 100644
  
    output logic        dmd_ready,
    output logic        fill_ready,
-@@ -40,6 +41,7 @@ module l2_prefetch_model #(
+@@ -40,6 +41,7 @@
    output logic [9:0]  pf_pc_hash,
    output logic        pf_first_of_demand,
    output logic        pf_state_llc,
@@ -145,7 +139,7 @@ index 870600b..4a07b75 100644
    output logic        pf_uncontended,
    output logic [31:0] pf_latency,
    output logic        pf_loaded,
-@@ -158,6 +160,7 @@ module l2_prefetch_model #(
+@@ -158,6 +160,7 @@
    logic        issue_enable;
    logic        learn_enable;
    logic [5:0]  watermark;
@@ -153,7 +147,7 @@ index 870600b..4a07b75 100644
    logic [5:0]  occupancy_q;
  
    demand_t  demand_stage0;
-@@ -380,6 +383,7 @@ module l2_prefetch_model #(
+@@ -380,6 +383,7 @@
      loaded = 1'b0;
      issue_enable = 1'b0;
      learn_enable = 1'b0;
@@ -161,7 +155,7 @@ index 870600b..4a07b75 100644
      demand_stage0 = '0;
      demand_stage1 = '0;
      fill_stage0 = '0;
-@@ -398,6 +402,7 @@ module l2_prefetch_model #(
+@@ -398,6 +402,7 @@
      queue_entries = 0;
      output_valid = 1'b0;
      pf_target = 1'b0;
@@ -169,7 +163,7 @@ index 870600b..4a07b75 100644
      pf_uncontended = 1'b0;
      pf_latency = 0;
      pf_loaded = 1'b0;
-@@ -563,8 +568,10 @@ module l2_prefetch_model #(
+@@ -563,8 +568,10 @@
            queue_head = (queue_head + 1) % QUEUE_ENTRIES;
            queue_entries--;
            output_valid = 1'b1;
@@ -182,7 +176,7 @@ index 870600b..4a07b75 100644
            pf_loaded = 1'b1;
            pf_uncontended = output_request.uncontended && (cycle == output_request.admit_cycle + 1);
            pf_latency = cycle - output_request.origin;
-@@ -666,6 +673,7 @@ module l2_prefetch_model #(
+@@ -666,6 +673,7 @@
          issue_enable = control_issue_enable;
          learn_enable = control_learn_enable;
          watermark = control_watermark;
@@ -190,11 +184,9 @@ index 870600b..4a07b75 100644
        end
      end
  
-diff --git a/rtl/apb_registers.sv b/rtl/apb_registers.sv
-index 5dc512f..eb0a481 100644
 --- a/rtl/apb_registers.sv
 +++ b/rtl/apb_registers.sv
-@@ -23,7 +23,7 @@ module apb_registers
+@@ -23,7 +23,7 @@
    output logic [1:0]                 read_select
  );
  
@@ -203,7 +195,7 @@ index 5dc512f..eb0a481 100644
    logic [OCCUPANCY_BITS-1:0]  watermark;
    logic                       offer_pending;
    logic                       offer_start;
-@@ -64,7 +64,7 @@ module apb_registers
+@@ -64,7 +64,7 @@
      local_data = '0;
      if (!apb_pwrite) begin
        if (is_control) begin
@@ -212,7 +204,7 @@ index 5dc512f..eb0a481 100644
        end
        if (is_watermark) begin
          local_data[OCCUPANCY_BITS-1:0] = watermark;
-@@ -82,7 +82,7 @@ module apb_registers
+@@ -82,7 +82,7 @@
        watermark <= WATERMARK_RESET;
      end else if (access_done && apb_pwrite) begin
        if (is_control) begin
@@ -221,7 +213,7 @@ index 5dc512f..eb0a481 100644
        end
        if (is_watermark) begin
          watermark <= apb_pwdata[OCCUPANCY_BITS-1:0];
-@@ -110,7 +110,7 @@ module apb_registers
+@@ -110,7 +110,7 @@
  
    always_ff @(posedge apb_clk) begin
      if (offer_start) begin
@@ -230,11 +222,9 @@ index 5dc512f..eb0a481 100644
      end
    end
  
-diff --git a/rtl/control_crossing.sv b/rtl/control_crossing.sv
-index 7da47f0..87b7a28 100644
 --- a/rtl/control_crossing.sv
 +++ b/rtl/control_crossing.sv
-@@ -9,6 +9,7 @@ module control_crossing
+@@ -9,6 +9,7 @@
    output logic                       issue_enable,
    output logic                       learn_enable,
    output logic [OCCUPANCY_BITS-1:0]  watermark,
@@ -242,7 +232,7 @@ index 7da47f0..87b7a28 100644
    output logic                       acknowledge_sync,
    output logic                       reload_sync
  );
-@@ -53,7 +54,8 @@ module control_crossing
+@@ -53,7 +54,8 @@
  
    assign issue_enable = copy[0] & ~reload_request;
    assign learn_enable = copy[1] & ~reload_request;
@@ -252,11 +242,9 @@ index 7da47f0..87b7a28 100644
  
    // back to the apb side
    synchronizer u_acknowledge_sync (
-diff --git a/rtl/l2_prefetch.sv b/rtl/l2_prefetch.sv
-index d216f09..1014532 100644
 --- a/rtl/l2_prefetch.sv
 +++ b/rtl/l2_prefetch.sv
-@@ -68,6 +68,7 @@ module l2_prefetch
+@@ -68,6 +68,7 @@
    logic                       issue_enable;
    logic                       learn_enable;
    logic [OCCUPANCY_BITS-1:0]  watermark;
@@ -264,7 +252,7 @@ index d216f09..1014532 100644
  
    logic                       issue_entry_valid;
    logic [ENTRY_BITS-1:0]      issue_entry;
-@@ -249,6 +250,7 @@ module l2_prefetch
+@@ -249,6 +250,7 @@
      .head_llc       (head_llc),
      .occupancy      (occupancy),
      .watermark      (watermark),
@@ -272,7 +260,7 @@ index d216f09..1014532 100644
      .pf_ready       (pf_ready),
      .head_read      (head_read),
      .pf_valid       (pf_valid),
-@@ -303,6 +305,7 @@ module l2_prefetch
+@@ -303,6 +305,7 @@
      .issue_enable         (issue_enable),
      .learn_enable         (learn_enable),
      .watermark            (watermark),
@@ -280,11 +268,9 @@ index d216f09..1014532 100644
      .acknowledge_sync     (offer_acknowledge_sync),
      .reload_sync          (reload_sync)
    );
-diff --git a/rtl/l2_prefetch_pkg.sv b/rtl/l2_prefetch_pkg.sv
-index 0f51bcf..3629f23 100644
 --- a/rtl/l2_prefetch_pkg.sv
 +++ b/rtl/l2_prefetch_pkg.sv
-@@ -38,8 +38,8 @@ package l2_prefetch_pkg;
+@@ -38,8 +38,8 @@
    endfunction
  
    // control registers
@@ -295,11 +281,9 @@ index 0f51bcf..3629f23 100644
    localparam logic [OCCUPANCY_BITS-1:0] WATERMARK_RESET = 6'd24;
  
  endpackage
-diff --git a/rtl/prefetch_output.sv b/rtl/prefetch_output.sv
-index 29f9ec8..d73a914 100644
 --- a/rtl/prefetch_output.sv
 +++ b/rtl/prefetch_output.sv
-@@ -8,6 +8,7 @@ module prefetch_output
+@@ -8,6 +8,7 @@
    input  logic                       head_llc,
    input  logic [OCCUPANCY_BITS-1:0]  occupancy,
    input  logic [OCCUPANCY_BITS-1:0]  watermark,
@@ -307,7 +291,7 @@ index 29f9ec8..d73a914 100644
    input  logic                       pf_ready,
    output logic                       head_read,
    output logic                       pf_valid,
-@@ -38,7 +39,7 @@ module prefetch_output
+@@ -38,7 +39,7 @@
      if (!rst_n) begin
        pf_target <= 1'b0;
      end else if (head_read) begin
@@ -316,11 +300,9 @@ index 29f9ec8..d73a914 100644
      end
    end
  
-diff --git a/tb/l2_prefetch_tb.sv b/tb/l2_prefetch_tb.sv
-index 6b6ae0b..0157470 100644
 --- a/tb/l2_prefetch_tb.sv
 +++ b/tb/l2_prefetch_tb.sv
-@@ -119,6 +119,7 @@ module l2_prefetch_tb;
+@@ -119,6 +119,7 @@
    logic        control_issue_enable;
    logic        control_learn_enable;
    logic [5:0]  control_watermark;
@@ -328,7 +310,7 @@ index 6b6ae0b..0157470 100644
  
    logic        model_dmd_ready;
    logic        model_fill_ready;
-@@ -133,6 +134,7 @@ module l2_prefetch_tb;
+@@ -133,6 +134,7 @@
    logic [9:0]  model_pf_pc_hash;
    logic        model_pf_first;
    logic        model_pf_state_llc;
@@ -336,7 +318,7 @@ index 6b6ae0b..0157470 100644
    logic        model_pf_uncontended;
    logic [31:0] model_pf_latency;
    logic        model_pf_loaded;
-@@ -173,6 +175,7 @@ module l2_prefetch_tb;
+@@ -173,6 +175,7 @@
      .control_issue_enable    (control_issue_enable),
      .control_learn_enable    (control_learn_enable),
      .control_watermark       (control_watermark),
@@ -344,7 +326,7 @@ index 6b6ae0b..0157470 100644
      .dmd_ready               (model_dmd_ready),
      .fill_ready              (model_fill_ready),
      .pf_valid                (model_pf_valid),
-@@ -186,6 +189,7 @@ module l2_prefetch_tb;
+@@ -186,6 +189,7 @@
      .pf_pc_hash              (model_pf_pc_hash),
      .pf_first_of_demand      (model_pf_first),
      .pf_state_llc            (model_pf_state_llc),
@@ -352,7 +334,7 @@ index 6b6ae0b..0157470 100644
      .pf_uncontended          (model_pf_uncontended),
      .pf_latency              (model_pf_latency),
      .pf_loaded               (model_pf_loaded),
-@@ -245,6 +249,7 @@ module l2_prefetch_tb;
+@@ -245,6 +249,7 @@
        .control_issue_enable    (control_issue_enable),
        .control_learn_enable    (control_learn_enable),
        .control_watermark       (control_watermark),
@@ -360,7 +342,7 @@ index 6b6ae0b..0157470 100644
        .dmd_ready               (candidate_dmd_ready[k]),
        .fill_ready              (candidate_fill_ready[k]),
        .pf_valid                (candidate_pf_valid[k]),
-@@ -258,6 +263,7 @@ module l2_prefetch_tb;
+@@ -258,6 +263,7 @@
        .pf_pc_hash              (),
        .pf_first_of_demand      (),
        .pf_state_llc            (),
@@ -368,7 +350,7 @@ index 6b6ae0b..0157470 100644
        .pf_uncontended          (),
        .pf_latency              (),
        .pf_loaded               (),
-@@ -313,7 +319,7 @@ module l2_prefetch_tb;
+@@ -313,7 +319,7 @@
    int  occupancy_high;
  
    bit          load_request = 1'b0;
@@ -377,7 +359,7 @@ index 6b6ae0b..0157470 100644
    logic [5:0]  load_watermark = 6'd24;
  
    // streams of one PC each
-@@ -348,6 +354,7 @@ module l2_prefetch_tb;
+@@ -348,6 +354,7 @@
    int          target_llc_state = 0;
    int          target_l2_to_l2 = 0;
    int          target_l2_to_llc = 0;
@@ -385,7 +367,7 @@ index 6b6ae0b..0157470 100644
    int          handshakes_by_pc [logic [9:0]];
    int          line_seen_at [logic [45:0]];
    int          repeated_lines = 0;
-@@ -357,7 +364,7 @@ module l2_prefetch_tb;
+@@ -357,7 +364,7 @@
    int          latency_samples = 0;
  
    // APB shadow of the registers
@@ -394,7 +376,7 @@ index 6b6ae0b..0157470 100644
    logic [5:0]  shadow_watermark;
  
    // stimulus random source, independent of the simulator
-@@ -457,6 +464,58 @@ module l2_prefetch_tb;
+@@ -457,6 +464,58 @@
      if (alive == 0) fail({"no load edge within the control bound fits, last rejected ", window_rejection});
    endtask
  
@@ -453,7 +435,7 @@ index 6b6ae0b..0157470 100644
    task automatic compare_outputs();
      if (!comparing || !core_outputs_defined || failed) return;
      if (candidates_on) begin
-@@ -472,8 +531,16 @@ module l2_prefetch_tb;
+@@ -472,8 +531,16 @@
                       model_pf_valid, pf_valid, model_pf_line_addr, model_pf_target));
      if (model_pf_valid && pf_line_addr !== model_pf_line_addr)
        fail($sformatf("pf_line_addr expected %h got %h", model_pf_line_addr, pf_line_addr));
@@ -471,7 +453,7 @@ index 6b6ae0b..0157470 100644
      if (model_pf_loaded && model_pf_first && model_pf_uncontended) begin
        latency_samples++;
        if (int'(model_pf_latency) > latency_max) latency_max = int'(model_pf_latency);
-@@ -633,6 +700,7 @@ module l2_prefetch_tb;
+@@ -633,6 +700,7 @@
      if (model_pf_state_llc) target_llc_state++;
      else if (pf_target) target_l2_to_llc++;
      else target_l2_to_l2++;
@@ -479,7 +461,7 @@ index 6b6ae0b..0157470 100644
      if (handshakes_by_pc.exists(model_pf_pc_hash)) handshakes_by_pc[model_pf_pc_hash]++;
      else handshakes_by_pc[model_pf_pc_hash] = 1;
    endtask
-@@ -723,6 +791,7 @@ module l2_prefetch_tb;
+@@ -723,6 +791,7 @@
      control_issue_enable = load_control[0];
      control_learn_enable = load_control[1];
      control_watermark = load_watermark;
@@ -487,7 +469,7 @@ index 6b6ae0b..0157470 100644
      for (int k = 0; k < CANDIDATES; k++) candidate_load[k] = load_request;
      load_request = 1'b0;
      if (window_armed && $realtime + period_ns * 0.5 > window_access_ns) begin
-@@ -863,7 +932,7 @@ module l2_prefetch_tb;
+@@ -863,7 +932,7 @@
      for (int k = 0; k < stream_total; k++) stream_enabled[k] = k >= first && k <= last;
    endtask
  
@@ -496,7 +478,7 @@ index 6b6ae0b..0157470 100644
      load_control = control;
      load_watermark = watermark;
      load_request = 1'b1;
-@@ -927,7 +996,7 @@ module l2_prefetch_tb;
+@@ -927,7 +996,7 @@
        fail($sformatf("APB write %h: pslverr expected %b got %b", address, expect_error, error));
      if (access_cycles != 1)
        fail($sformatf("APB write %h took %0d access cycles, expected no wait state", address, access_cycles));
@@ -505,7 +487,7 @@ index 6b6ae0b..0157470 100644
      if (!expect_error && address[11:2] == WATERMARK_ADDRESS[11:2]) shadow_watermark = data[5:0];
    endtask
  
-@@ -959,9 +1028,9 @@ module l2_prefetch_tb;
+@@ -959,9 +1028,9 @@
      repeat (16) @(posedge clk);
    endtask
  
@@ -517,7 +499,7 @@ index 6b6ae0b..0157470 100644
      offer_done();
      apb_write(WATERMARK_ADDRESS, {26'd0, watermark});
      settle_write();
-@@ -1005,7 +1074,7 @@ module l2_prefetch_tb;
+@@ -1005,7 +1074,7 @@
      apb_read(SEARCHES_DROPPED_ADDRESS, model_searches_dropped, 1'b0, COUNTER_READ_CYCLES, 1'b1, 1'b1);
      apb_read(PF_ISSUED_ADDRESS, model_pf_issued, 1'b0, COUNTER_READ_CYCLES, 1'b1, 1'b1);
      apb_read(STATUS_ADDRESS, 32'd0, 1'b0, 1, 1'b1);
@@ -526,7 +508,7 @@ index 6b6ae0b..0157470 100644
      apb_read(WATERMARK_ADDRESS, {26'd0, shadow_watermark});
      step();
    endtask
-@@ -1125,7 +1194,7 @@ module l2_prefetch_tb;
+@@ -1125,7 +1194,7 @@
      apb_pwrite = 1'b0;
      apb_paddr = 12'd0;
      apb_pwdata = 32'd0;
@@ -535,7 +517,7 @@ index 6b6ae0b..0157470 100644
      shadow_watermark = 6'd24;
      repeat (4) @(posedge apb_clk);
      @(negedge apb_clk);
-@@ -2009,12 +2078,12 @@ module l2_prefetch_tb;
+@@ -2009,12 +2078,12 @@
      // watermark at its edges
      occupancy_mode = 0;
      pf_ready_percent = 100;
@@ -550,7 +532,7 @@ index 6b6ae0b..0157470 100644
      occupancy_value = 63;
      run_traffic(80);
      check_counters();
-@@ -2097,7 +2166,7 @@ module l2_prefetch_tb;
+@@ -2097,7 +2166,7 @@
      add_stream(10'h0A3, 46'h3220_0000_0000, KIND_MIXED, 0, 2);
      add_stream(10'h146, 46'h3330_0000_003F, KIND_MIXED, 0, -1);
      power_on();
@@ -559,7 +541,7 @@ index 6b6ae0b..0157470 100644
  
      hop_percent = 10;
      fill_delay_min = 6;
-@@ -2211,6 +2280,140 @@ module l2_prefetch_tb;
+@@ -2211,6 +2280,140 @@
      run_traffic(400);
      check_counters();
      require(handshakes_by_pc.exists(stream_pc[0]), "training after a hit in the first cycle after a reset");
@@ -700,7 +682,7 @@ index 6b6ae0b..0157470 100644
    endtask
  
    task automatic run_reset_apb();
-@@ -2222,7 +2425,7 @@ module l2_prefetch_tb;
+@@ -2222,7 +2425,7 @@
      add_stream(10'h0B1, 46'h4110_0000_0000, KIND_MIXED, 0, 1);
      add_stream(10'h1C2, 46'h4220_0000_0000, KIND_MIXED, 0, 1, 2, 0, 0, 2);
      power_on();
@@ -709,7 +691,7 @@ index 6b6ae0b..0157470 100644
  
      hop_percent = 10;
      fill_delay_min = 6;
-@@ -2249,7 +2452,7 @@ module l2_prefetch_tb;
+@@ -2249,7 +2452,7 @@
      apb_penable = 1'b0;
      @(negedge apb_clk);
      apb_rst_n = 1'b1;
@@ -718,7 +700,7 @@ index 6b6ae0b..0157470 100644
      shadow_watermark = 6'd24;
      while (!apb_shadow2) @(negedge apb_clk);
      apb_read(CONTROL_ADDRESS, 32'd3, 1'b0, 1, 1'b1);
-@@ -2277,6 +2480,87 @@ module l2_prefetch_tb;
+@@ -2277,6 +2480,87 @@
      run_traffic(300);
      require(target_l2_to_llc > 0, "watermark written in the first cycle after the APB reset");
      check_counters();
@@ -806,7 +788,7 @@ index 6b6ae0b..0157470 100644
    endtask
  
    task automatic run_apb();
-@@ -2306,9 +2590,11 @@ module l2_prefetch_tb;
+@@ -2306,9 +2590,11 @@
      apb_write(WATERMARK_ADDRESS, 32'hFFFF_FFFF);
      apb_read(WATERMARK_ADDRESS, 32'd63);
      apb_write(CONTROL_ADDRESS, 32'hFFFF_FFFC);
@@ -819,7 +801,7 @@ index 6b6ae0b..0157470 100644
      offer_done();
      apb_read(STATUS_ADDRESS, 32'd0);
  
-@@ -2323,7 +2609,7 @@ module l2_prefetch_tb;
+@@ -2323,7 +2609,7 @@
      apb_write(STATUS_ADDRESS, 32'hFFFF_FFFF);
      apb_write(PF_ISSUED_ADDRESS, 32'h1234_5678);
      apb_write(SEARCHES_DROPPED_ADDRESS, 32'h1234_5678);
@@ -828,7 +810,7 @@ index 6b6ae0b..0157470 100644
      apb_read(WATERMARK_ADDRESS, 32'd63);
      apb_write(12'h003, 32'd2);
      apb_read(12'h001, 32'd2);
-@@ -2349,13 +2635,31 @@ module l2_prefetch_tb;
+@@ -2349,13 +2635,31 @@
      require(handshakes_total > 0, "issue enabled by a write");
  
      // learning disabled: hops neither search nor count as dropped
@@ -862,7 +844,7 @@ index 6b6ae0b..0157470 100644
      // counter reads cut by a core reset
      wait_idle();
      used_before = model_pf_used;
-@@ -2488,7 +2792,7 @@ module l2_prefetch_tb;
+@@ -2488,7 +2792,7 @@
      run_traffic(200);
      for (int k = 0; k < CANDIDATES; k++) candidate_alive[k] = 1'b1;
      candidates_aligned = 1'b0;
@@ -871,7 +853,7 @@ index 6b6ae0b..0157470 100644
      load_watermark = address == WATERMARK_ADDRESS ? data[5:0] : shadow_watermark;
      traffic_on = 1'b1;
      fork
-@@ -2527,7 +2831,7 @@ module l2_prefetch_tb;
+@@ -2527,7 +2831,7 @@
    // controls written while traffic runs. the core's copy may load at any clk edge from the first
    // one of the write's access phase to the bound, 2 apb_clk and 4 clk cycles after the write
    // completes, so the ports and counters must match a candidate model that loads at one of those
@@ -880,7 +862,7 @@ index 6b6ae0b..0157470 100644
    task automatic run_controls();
      clear_streams();
      add_stream(10'h0E3, 46'h6110_0000_0000, KIND_MIXED, 0, 1);
-@@ -2567,7 +2871,18 @@ module l2_prefetch_tb;
+@@ -2567,7 +2871,18 @@
      control_window(WATERMARK_ADDRESS, 32'd40, 1'b0);
      control_window(WATERMARK_ADDRESS, 32'd24, 1'b0);
  
@@ -900,7 +882,7 @@ index 6b6ae0b..0157470 100644
    endtask
  
    task automatic run_random();
-@@ -2612,9 +2927,9 @@ module l2_prefetch_tb;
+@@ -2612,9 +2927,9 @@
          run_traffic(400);
        end
        if (phase % 2 == 1) check_counters();
@@ -912,7 +894,7 @@ index 6b6ae0b..0157470 100644
      run_traffic(500);
      check_counters();
      require(handshakes_total > 0, "prefetches in the random run");
-@@ -2683,6 +2998,7 @@ module l2_prefetch_tb;
+@@ -2683,6 +2998,7 @@
      control_issue_enable = 1'b0;
      control_learn_enable = 1'b0;
      control_watermark = '0;
