@@ -96,7 +96,7 @@ early: $(PLACE)
 
 # CI entry: the testbench steps and the flow steps run side by side, each group in order and
 # stopping at its first failure; the target fails if either group failed
-TEST_BENCH_STEPS := bench llc-bench
+TEST_BENCH_STEPS := bench llc-bench fix-bench
 TEST_FLOW_STEPS := place check-place early check-floorplan
 
 test:
@@ -127,7 +127,8 @@ test:
 
 clean:
 	rm -rf build/synth build/floorplan build/scan build/place build/signoff/bench build/signoff/early build/times.txt \
-	  build/llc_only/src build/llc_only/design.json build/signoff/llc_bench build/test_bench.log build/test_flow.log
+	  build/llc_only/src build/llc_only/design.json build/signoff/llc_bench build/reset_fix/src build/reset_fix/design.json \
+	  build/signoff/fix_bench build/test_bench.log build/test_flow.log
 
 # scan stitching
 STITCH := build/stitch/stitch.odb
@@ -407,7 +408,7 @@ llc-bench: $(LLC_SOURCE)
 	@tail -n 4 build/signoff/llc_bench.log
 
 # the edit on the released database, then the repair rules of the post-route ECO stage
-$(LLC_EDIT): $(FINAL_GDS) $(CHAINS) flow/eco_llc_only.tcl flow/fill.tcl flow/hold_wires.tcl flow/wire_shapes.py flow/eco_reroute.tcl $(PNR_COMMON)
+$(LLC_EDIT): $(FINAL_GDS) $(CHAINS) flow/eco_llc_only.tcl flow/eco_edit.tcl flow/fill.tcl flow/hold_wires.tcl flow/wire_shapes.py flow/eco_reroute.tcl $(PNR_COMMON)
 	$(call run_stage,llc-edit,$(LLC)/edit/edit.log,openroad -exit -threads $(ROUTE_THREADS) flow/eco_llc_only.tcl)
 	@grep -E "^llc_only" $(LLC)/edit/edit.log
 
@@ -464,10 +465,117 @@ llc-hand-off: $(LLC_VIEWS)
 	mkdir -p views/llc_only
 	cp $(LLC_VIEWS) views/llc_only/
 
-# Whole sign-off of both releases: every level is rebuilt as far as its inputs changed, from
-# an empty build/ to GDS and views, release 1.0 with its ECO stage and release 1.1 as the
-# ECO on it. The two sign-off runs go side by side, then the own scripts run on each final
-# database. Every step runs, and the target fails if any of them failed.
+# release 1.2: the APB ready gated by the APB reset, and the counter acknowledge held through a
+# core reset, made as an ECO on the routed database of release 1.1. The patch applies to a copy
+# that already carries release 1.1's patch.
+FIX := build/reset_fix
+FIX_SIGNOFF := signoff/l2_prefetch_reset_fix.toml
+FIX_PATCH := eco/reset_fix.patch
+FIX_SOURCE := $(FIX)/src/patched
+FIX_RTL := $(patsubst rtl/%,$(FIX)/src/rtl/%,rtl/l2_prefetch_pkg.sv $(filter-out rtl/l2_prefetch_pkg.sv,$(sort $(RTL))))
+FIX_NETLIST := $(FIX)/synth/l2_prefetch.v
+FIX_EDIT := $(FIX)/edit/edit.odb
+FIX_CHAINS := $(FIX)/edit/chains.txt
+FIX_ECO := $(FIX)/eco/eco.odb
+FIX_ECO_TIMING := $(FIX)/eco/timing.txt
+FIX_FINAL := $(FIX)/final/l2_prefetch.odb
+FIX_FINAL_GDS := $(FIX)/final/l2_prefetch.gds
+FIX_FINAL_NETLIST := $(FIX)/final/l2_prefetch.v
+FIX_VIEWS := $(FIX)/views/l2_prefetch.lef $(foreach corner,$(VIEW_CORNERS),$(FIX)/views/l2_prefetch_$(corner).lib) \
+  $(foreach mode,$(VIEW_MODES),$(FIX)/views/l2_prefetch_$(mode).sdc)
+FIX_SPEF := $(FIX)/views/l2_prefetch_ss.spef $(FIX)/views/l2_prefetch_ff.spef
+
+.PHONY: fix-source fix-synth fix-edit fix-eco fix-eco-timing fix-final fix-views fix-bench fix-hand-off
+
+fix-source: $(FIX_SOURCE)
+fix-synth: $(FIX_NETLIST)
+fix-edit: $(FIX_EDIT)
+fix-eco: $(FIX_ECO)
+fix-eco-timing: $(FIX_ECO_TIMING)
+fix-final: $(FIX_FINAL_GDS)
+fix-views: $(FIX_VIEWS)
+
+$(FIX_SOURCE): $(FIX_PATCH) $(LLC_PATCH) $(RTL) $(wildcard model/*.sv tb/*.sv doc/*.rst) design.json
+	rm -rf $(FIX)/src
+	mkdir -p $(FIX)/src
+	cp -r rtl model tb doc $(FIX)/src/
+	patch -p1 --batch --quiet -d $(FIX)/src < $(LLC_PATCH)
+	patch -p1 --batch --quiet -d $(FIX)/src < $(FIX_PATCH)
+	sed -E 's#"(rtl|model|tb|doc)/#"$(FIX)/src/\1/#' design.json > $(FIX)/design.json
+	touch $@
+
+FIX_ORFS := $(CURDIR)/$(FIX)/synth/orfs
+
+$(FIX_NETLIST): $(FIX_SOURCE) flow/config.mk
+	rm -rf $(FIX_ORFS)
+	$(call run_stage,fix-synth,$(FIX)/synth/synth.log,$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FIX_ORFS) NUM_CORES=$(SYNTH_THREADS) VERILOG_FILES="$(FIX_RTL)" synth)
+	cp $(FIX_ORFS)/results/asap7/l2_prefetch/base/1_2_yosys.v $@
+
+fix-bench: $(FIX_SOURCE)
+	$(call run_stage,fix-bench,build/signoff/fix_bench.log,signoff run $(FIX_SIGNOFF) --only $(LLC_BENCH_CHECKS) --out build/signoff/fix_bench -j $(THREADS))
+	@tail -n 4 build/signoff/fix_bench.log
+
+$(FIX_EDIT): $(LLC_FINAL_GDS) $(LLC_CHAINS) flow/eco_reset_fix.tcl flow/eco_edit.tcl flow/fill.tcl flow/hold_wires.tcl flow/wire_shapes.py flow/eco_reroute.tcl $(PNR_COMMON)
+	$(call run_stage,fix-edit,$(FIX)/edit/edit.log,openroad -exit -threads $(ROUTE_THREADS) flow/eco_reset_fix.tcl)
+	@grep -E "^reset_fix" $(FIX)/edit/edit.log
+
+$(FIX_CHAINS): $(FIX_EDIT)
+	@test -f $@
+
+$(FIX_ECO): $(FIX_EDIT) flow/eco.tcl flow/fill.tcl flow/hold_wires.tcl flow/wire_shapes.py $(PNR_COMMON)
+	$(call run_stage,fix-eco-before,$(FIX)/eco/eco_before.log,ECO_STEP=before ROUTE_ODB=$(FIX_EDIT) ECO_ODB=$@ openroad -exit -threads $(ROUTE_THREADS) flow/eco.tcl)
+	$(call run_stage,fix-eco,$(FIX)/eco/eco.log,ROUTE_ODB=$(FIX_EDIT) ECO_ODB=$@ openroad -exit -threads $(ROUTE_THREADS) flow/eco.tcl)
+	$(call run_stage,fix-eco-after,$(FIX)/eco/eco_after.log,ECO_STEP=after ROUTE_ODB=$(FIX_EDIT) ECO_ODB=$@ openroad -exit -threads $(ROUTE_THREADS) flow/eco.tcl)
+	@grep -E "^eco( swap)?: " $(FIX)/eco/eco.log
+	@grep -E "^(state |before |after )" $(FIX)/eco/eco_after.log
+
+# both modes at SS and FF on release 1.1, after the edit and after the repair
+$(FIX_ECO_TIMING): $(FIX_ECO) $(LLC_ECO_TIMING) flow/eco_timing.tcl $(CONSTRAINTS)
+	@rm -f $@; \
+	for state in edit after; do \
+	  odb=$(FIX_ECO); spef=$(FIX)/eco/after.spef; \
+	  [ $$state = edit ] && odb=$(FIX_EDIT) && spef=$(FIX)/eco/before.spef; \
+	  for mode in func shift; do \
+	    TIMING_ODB=$$odb TIMING_SPEF=$$spef TIMING_MODE=$$mode TIMING_STATE=$$state \
+	      openroad -exit -threads 2 flow/eco_timing.tcl > $(FIX)/eco/timing_$${state}_$$mode.log 2>&1 & \
+	  done; \
+	done; \
+	failed=0; for job in $$(jobs -p); do wait $$job || failed=1; done; \
+	grep "^after " $(LLC_ECO_TIMING) | sed 's/^after /r1.1  /' > $@.part; \
+	for state in edit after; do for mode in func shift; do \
+	  grep -h "^eco timing:" $(FIX)/eco/timing_$${state}_$$mode.log | sed 's/^eco timing: //' >> $@.part || failed=1; \
+	done; done; \
+	if [ $$failed -ne 0 ] || [ $$(wc -l < $@.part) -ne 12 ]; then echo "fix-eco-timing: FAILED"; rm -f $@.part; exit 1; fi; \
+	mv $@.part $@; cat $@
+
+$(FIX_FINAL_GDS): $(FIX_ECO) flow/finish.tcl $(COMMON_FLOW)
+	$(call run_stage,fix-final,$(FIX)/final/finish.log,ROUTE_ODB=$(FIX_ECO) FINAL_ODB=$(FIX_FINAL) openroad -exit -threads $(PNR_THREADS) flow/finish.tcl)
+
+$(FIX_FINAL) $(FIX_FINAL_NETLIST): $(FIX_FINAL_GDS)
+	@test -f $@
+
+$(FIX)/views/l2_prefetch_%.lib: $(FIX_FINAL_GDS) flow/views.tcl flow/timing_model.tcl flow/timing_model_pins.tcl flow/model_wrapper.tcl $(COMMON_FLOW) $(CONSTRAINTS)
+	$(call run_stage,fix-views-$*,$(FIX)/views/views_$*.log,FINAL_ODB=$(FIX_FINAL) VIEWS_DIR=$(FIX)/views VIEW_CORNER=$* openroad -exit -threads $(PNR_THREADS) flow/views.tcl)
+	$(call run_stage,fix-model-$*,$(FIX)/views/model_$*.log,FINAL_ODB=$(FIX_FINAL) VIEWS_DIR=$(FIX)/views VIEW_CORNER=$* openroad -exit -threads $(PNR_THREADS) flow/timing_model.tcl)
+	$(call run_stage,fix-model-pins-$*,$(FIX)/views/model_pins_$*.log,VIEWS_DIR=$(FIX)/views VIEW_CORNER=$* sta -no_splash -exit -threads $(THREADS) flow/timing_model_pins.tcl)
+	@grep -h "^timing model" $(FIX)/views/model_$*.log $(FIX)/views/model_pins_$*.log
+
+$(FIX)/views/l2_prefetch_%.sdc: $(FIX)/views/l2_prefetch_ss.lib flow/views.tcl $(CONSTRAINTS)
+	$(call run_stage,fix-views-$*,$(FIX)/views/views_$*.log,FINAL_ODB=$(FIX_FINAL) VIEWS_DIR=$(FIX)/views VIEW_MODE=$* openroad -exit -threads $(PNR_THREADS) flow/views.tcl)
+
+$(FIX)/views/l2_prefetch.lef: $(FIX_FINAL_GDS) flow/abstract.tcl $(COMMON_FLOW)
+	$(call run_stage,fix-abstract,$(FIX)/views/abstract.log,FINAL_ODB=$(FIX_FINAL) ABSTRACT_LEF=$@ openroad -exit -threads 1 flow/abstract.tcl)
+	@grep "^abstract:" $(FIX)/views/abstract.log
+
+# release 1.2's views, committed beside those of the earlier releases
+fix-hand-off: $(FIX_VIEWS)
+	mkdir -p views/reset_fix
+	cp $(FIX_VIEWS) views/reset_fix/
+
+# Whole sign-off of the three releases: every level is rebuilt as far as its inputs changed, from
+# an empty build/ to GDS and views, release 1.0 with its ECO stage, release 1.1 as the ECO on it
+# and release 1.2 as the ECO on release 1.1. The sign-off runs go side by side, then the own
+# scripts run on each final database. Every step runs, and the target fails if any of them failed.
 SIGNOFF_THREADS ?= 6
 SIGNOFF_FLAGS ?=
 FINAL_NETLIST := build/final/l2_prefetch.v
@@ -487,7 +595,8 @@ endef
 
 .PHONY: signoff routed-picture
 
-signoff: $(VIEWS) $(ECO_TIMING) $(CHAINS) $(CELL_MODELS) $(LLC_VIEWS) $(LLC_ECO_TIMING) $(LLC_CHAINS) $(LLC_NETLIST)
+signoff: $(VIEWS) $(ECO_TIMING) $(CHAINS) $(CELL_MODELS) $(LLC_VIEWS) $(LLC_ECO_TIMING) $(LLC_CHAINS) $(LLC_NETLIST) \
+  $(FIX_VIEWS) $(FIX_ECO_TIMING) $(FIX_CHAINS) $(FIX_NETLIST)
 	@mkdir -p build/signoff
 	@failed=""; \
 	echo "signoff: started"; \
@@ -495,13 +604,17 @@ signoff: $(VIEWS) $(ECO_TIMING) $(CHAINS) $(CELL_MODELS) $(LLC_VIEWS) $(LLC_ECO_
 	release=$$!; \
 	signoff run $(LLC_SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/llc_only -j $(SIGNOFF_THREADS) > build/signoff/llc_only.log 2>&1 & \
 	llc=$$!; \
+	signoff run $(FIX_SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/reset_fix -j $(SIGNOFF_THREADS) > build/signoff/reset_fix.log 2>&1 & \
+	fix=$$!; \
 	wait $$release || failed="$$failed signoff"; \
 	wait $$llc || failed="$$failed signoff-llc-only"; \
-	tail -n 3 build/signoff/full.log build/signoff/llc_only.log; \
+	wait $$fix || failed="$$failed signoff-reset-fix"; \
+	tail -n 3 build/signoff/full.log build/signoff/llc_only.log build/signoff/reset_fix.log; \
 	$(call own_checks,r1.0,$(FINAL),$(FINAL_SPEF),$(FINAL_NETLIST),$(CHAINS),rtl,build/views,build/checks); \
 	$(MAKE) --no-print-directory utilization UTILIZATION_ODB=$(FLOORPLAN) || failed="$$failed utilization"; \
 	$(MAKE) --no-print-directory check-floorplan || failed="$$failed check-floorplan"; \
 	$(call own_checks,r1.1,$(LLC_FINAL),$(LLC_SPEF),$(LLC_FINAL_NETLIST),$(LLC_CHAINS),$(LLC)/src/rtl,$(LLC)/views,$(LLC)/checks); \
+	$(call own_checks,r1.2,$(FIX_FINAL),$(FIX_SPEF),$(FIX_FINAL_NETLIST),$(FIX_CHAINS),$(FIX)/src/rtl,$(FIX)/views,$(FIX)/checks); \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 

@@ -81,7 +81,7 @@ reason = "the counter select stays unchanged while the read request is high and 
 scheme = "qualified"
 from = ["u_counter_crossing.held_count", "u_counter_crossing.held_error"]
 to = ["u_apb_registers.apb_prdata", "u_apb_registers.apb_pslverr"]
-reason = "the held count and error flag stay unchanged until the request falls and are read only after the acknowledge has passed u_counter_crossing.u_acknowledge_sync"
+reason = "the held count and error flag are read only after the acknowledge has passed u_counter_crossing.u_acknowledge_sync, and they stay unchanged until the request falls, except that a core reset between the acknowledge and that read clears the acknowledge and lets the core answer the request again with the error flag set. This release keeps that fault, which release 1.2 mends"
 
 [[crossing]]
 scheme = "reset"
