@@ -254,16 +254,23 @@ proc eco_route {edit_dir fill_prefix} {
 
 # repair rounds, each in a session of its own, until the rule check around the new cells is
 # clean. A check over the whole extent of the touched scan enable and clock nets costs as much
-# as routing the design again.
-proc eco_finish {edit_odb edit_dir} {
+# as routing the design again, so only nets of a few cells may widen the box.
+proc eco_finish {edit_odb edit_dir {box_nets {}}} {
   global added touched root_dir start
   set file [open $edit_dir/touched.txt w]
   puts $file [join [lsort [dict keys $touched]] \n]
   close $file
   write_db $edit_odb
 
+  # the check covers the new cells and the cells on the nets given, with 15 um around them
+  set box_insts $added
+  foreach net $box_nets {
+    foreach iterm [$net getITerms] {
+      lappend box_insts [$iterm getInst]
+    }
+  }
   set box {}
-  foreach inst $added {
+  foreach inst $box_insts {
     lassign [$inst getLocation] x y
     if {$box eq ""} {
       set box [list $x $y $x $y]

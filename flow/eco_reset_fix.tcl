@@ -84,4 +84,7 @@ eco_route $edit_dir FIX_FILL_
 # no flop is added, so the chains are those of the released database
 file copy -force $release_chains $edit_dir/chains.txt
 
-eco_finish $edit_odb $edit_dir
+# The buffered core reset and the APB reset reach cells more than 15 um from the new ones, and a
+# rerouted wire of theirs can break corner spacing against a held wire there, so the rule check
+# covers every touched net.
+eco_finish $edit_odb $edit_dir [dict values $touched]
