@@ -12,9 +12,14 @@ Views
 =====
 
 The abstract, the timing models and the constraints are committed under
-``views/`` for release 1.0 and under ``views/llc_only/`` for release 1.1. ``make views`` builds them from a clean checkout together with
-the layout, netlist and parasitics, and ``make hand-off`` copies the built
-ones into ``views/``. Sign-off compares the committed views with the ones
+``views/reset_fix/`` for release 1.2, the release for the chip, and under
+``views/`` and ``views/llc_only/`` for releases 1.0 and 1.1. ``make views``
+builds release 1.0's from a clean checkout together with the layout, netlist
+and parasitics, and ``make hand-off`` copies the built ones into ``views/``.
+``make fix-views`` and ``make fix-hand-off`` do the same for release 1.2,
+whose layout, netlist and parasitics are ``build/reset_fix/final/l2_prefetch.gds``,
+``build/reset_fix/final/l2_prefetch.v`` and
+``build/reset_fix/views/l2_prefetch_ss.spef`` and ``_ff.spef``. Sign-off compares the committed views with the ones
 it has just built.
 
 .. list-table::
@@ -199,6 +204,29 @@ of release 1.0. For the chip:
   longer.
 * Release 1.1's views are under ``views/llc_only/``, with the same file and
   cell names as release 1.0's under ``views/``.
+
+Release 1.2
+===========
+
+Release 1.2 gates ``apb_pready`` with the APB reset and holds the counter
+crossing's acknowledge through a core reset, by an ECO on the routed
+database of release 1.1. Releases 1.0 and 1.1 let ``apb_pready`` stay high
+in the first cycle of an APB reset, and a counter read cut by a core reset
+could return a torn count. For the chip:
+
+* Outline, pins, abstract, supply straps, clock tree and scan chains are
+  those of release 1.1. The abstract and both constraint files are equal to
+  release 1.1's, byte for byte, and the chain list is
+  ``build/reset_fix/edit/chains.txt``, a copy of release 1.1's.
+* No placed cell moved or was removed. Two cells were added, and nine nets
+  were routed again.
+* ``apb_pready`` now leaves a NOR2 after the response register, so its
+  clock-to-output arc in the timing models grows by 101 ps at SS and 52 ps
+  at FF, inside its 4 ns budget. ``pf_valid``, which shares the rerouted
+  core reset, moves by up to 2.1 ps, the other APB pins by at most 1.1 ps
+  and every other pin by at most 0.4 ps.
+* Release 1.2's views are under ``views/reset_fix/``, with the same file
+  and cell names as the earlier releases'.
 
 Estimates
 =========

@@ -239,3 +239,23 @@ figure.
      - 0
      - 9,998 (1.0) and 10,000 (1.1), design area
      - `sign-off <signoff.rst>`_
+   * - eco-fix (release 1.2)
+     - 20
+     - ``flow/eco_reset_fix.tcl`` on the final database of release 1.1 (2 cells added, none moved, 7 nets routed and clean in the check around the new cells), the post-route ECO stage (no change), views; ``signoff run signoff/l2_prefetch_reset_fix.toml --record``: 28 checks passed, ``routing`` and ``drc`` failed on one M3 corner spacing marker 29 um from the new cells; the edit again with the check over every touched net's cells: 9 nets routed again in three repair rounds, clean
+     - +9.0 (sign-off, func)
+     - 0
+     - +1.4 (sign-off)
+     - 0
+     - 1 (first edit), then 0
+     - 10,000 (design area)
+     - `ECO reset-fix <eco_reset_fix.rst>`_
+   * - full-10 (releases 1.0, 1.1 and 1.2)
+     - 20
+     - the working checkout with an empty ``build/``, built by ``make`` in parts (release 1.0 to its final database in one make, then release 1.1's and 1.2's ECOs and the views of all three in makes side by side): release 1.0's DEF and the views of 1.0 and 1.1 equal to the committed ones; ``--release`` of 1.0 SIGNOFF PASS (31 checks, 16 of 16 faults) and of 1.1 SIGNOFF PASS (32 checks, 5 of 5 faults); release 1.2's ``--record`` and ``--release`` runs cut off by a machine stop, outcome not known
+     - +9.0 (sign-off, func, all releases)
+     - 0
+     - +1.4 (sign-off, all releases)
+     - 0
+     - 0
+     - 9,998 (1.0), 10,000 (1.1 and 1.2), design area
+     - `ECO reset-fix <eco_reset_fix.rst>`_, `sign-off <signoff.rst>`_

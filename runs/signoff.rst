@@ -588,3 +588,44 @@ utilization 51.9% and the floorplan check.
 A ``--record`` run of each configuration on the same build then ended in
 ``SIGNOFF PASS`` (29 and 30 checks) and wrote the figures that
 ``runs/signoff.csv`` already held, with no change.
+
+full-10: releases 1.0, 1.1 and 1.2 in the working checkout
+==========================================================
+
+The working checkout, with an empty ``build/`` and the locked limits beside
+it, built release 1.0 in one make (synthesis to the final database and its
+abstract) and then, in makes side by side, release 1.0's remaining views,
+the ECOs of releases 1.1 and 1.2 and their views, the syntheses of both
+patched copies and the timing before and after each ECO. Routing ran at
+twelve threads beside short testbench runs and took 9,846 s. It was not one
+``make signoff``, and no fresh clone was used.
+
+.. code-block:: text
+
+   route: 0 router violations
+   route: 9846 s
+   llc-edit: 882 s
+   llc_only: 41 nets routed again in all
+   fix-edit: 720 s
+   reset_fix: 9 nets routed again in all
+
+Release 1.0's final DEF has the checksum of runs full-8 and full-9, and its
+five views equal the committed ones byte for byte. The LLC-only edit, now
+built from the shared steps of ``flow/eco_edit.tcl``, repaired in the same
+rounds, and release 1.1's five views equal the committed ones byte for byte.
+Releases 1.0 and 1.1 were signed off again with ``--release``, side by side:
+
+.. code-block:: text
+
+   PASS  faults       16 of 16 items passed, 1527 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS l2_prefetch: 31 passed; not applicable: frozen, antenna, levels
+
+   PASS  frozen       7 of 7 items passed, 313 s
+   PASS  faults       5 of 5 items passed, 724 s
+   SIGNOFF PASS l2_prefetch_llc_only: 32 passed; not applicable: antenna, levels
+
+The ``--record`` and ``--release`` runs of release 1.2 on the second edit's
+database were cut off when the machine stopped. Every check that had ended
+by then had passed, but their outcome is not known. Run full-11 builds and
+signs off the three releases again.
