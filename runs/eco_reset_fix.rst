@@ -175,9 +175,13 @@ LLC-only edit gives none and runs as before. The edit was run again:
      - none
 
 Nine nets were routed again in all, and the stage took 720 s at twelve
-threads. The release 1.1 stages were not run again after the change of
-``flow/eco_edit.tcl``: make was told that they were current (``make -t``),
-since the LLC-only edit passes no nets and its commands are unchanged.
+threads. In that build the release 1.1 stages were not run again after the
+change of ``flow/eco_edit.tcl``: make was told that they were current
+(``make -t``), since the LLC-only edit passes no nets and its commands are
+unchanged. Run full-11 then ran both edits from a fresh clone with the
+shared steps as committed. The LLC-only edit repaired in its earlier rounds,
+the reset-fix edit in the rounds above, and the views of both releases equal
+the committed ones byte for byte.
 
 Timing
 ======
@@ -235,3 +239,14 @@ keeps the longest arc. Against release 1.1 ``pf_valid``, whose
 AND gate takes the rerouted core reset, moves by up to 2.1 ps at SS and 1.9
 ps at FF, the other APB values by at most 1.05 ps (``apb_pwdata[2]``), and
 every other value by at most 0.4 ps (``pf_ready``).
+
+Sign-off
+========
+
+In run full-11, ``signoff run signoff/l2_prefetch_reset_fix.toml --release``
+on a fresh clone's build ended in ``SIGNOFF PASS`` with 32 checks
+(antenna and levels not applicable). ``frozen`` found ports, pins, pin
+order, outline, placement and clock tree unchanged, with 2 cells added and 8
+nets routed again, ``goals`` passed 6 of 6, both planted faults were caught,
+and ``routing`` and ``drc`` passed with no marker. Setup is +9.0 ps at SS
+and hold +1.4 ps at FF, as in release 1.1.

@@ -259,3 +259,13 @@ figure.
      - 0
      - 9,998 (1.0), 10,000 (1.1 and 1.2), design area
      - `ECO reset-fix <eco_reset_fix.rst>`_, `sign-off <signoff.rst>`_
+   * - full-11 (releases 1.0, 1.1 and 1.2)
+     - 20
+     - one ``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone, empty ``build/``, 141 min: release 1.0's DEF and the views of all three releases equal to the committed ones; SIGNOFF PASS for 1.0 (31 checks, 16 of 16 faults), 1.1 (32 checks, 5 of 5 faults) and 1.2 (32 checks, 2 of 2 faults, 2 cells added, 8 nets rerouted); every own script passing on each final database
+     - +9.0 (sign-off, func, all releases)
+     - 0
+     - +1.4 (sign-off, all releases)
+     - 0
+     - 0
+     - 9,998 (1.0), 10,000 (1.1 and 1.2), design area
+     - `sign-off <signoff.rst>`_

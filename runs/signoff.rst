@@ -629,3 +629,100 @@ The ``--record`` and ``--release`` runs of release 1.2 on the second edit's
 database were cut off when the machine stopped. Every check that had ended
 by then had passed, but their outcome is not known. Run full-11 builds and
 signs off the three releases again.
+
+full-11: one make signoff of releases 1.0, 1.1 and 1.2 from a fresh clone
+=========================================================================
+
+A fresh clone of commit ``93abb94``, with an empty ``build/`` and the locked
+limits beside it, ran ``make signoff SIGNOFF_FLAGS=--release`` once, from
+00:14 to 02:35, with no stop. While it routed, the clone was brought to
+``72bb870``, which adds release 1.2's committed views, its integration
+notes and run records and changes no input of the build. The make built
+release 1.0, the ECOs of releases 1.1 and 1.2 and the syntheses of both
+patched copies, ran the three sign-offs side by side and then every own
+script on the three final databases. This host ran routing in a third of
+run full-10's time.
+
+.. code-block:: text
+
+   synth: 61 s
+   place: 268 s
+   cts: 170 s
+   route: 3057 s
+   route: 0 router violations
+   llc-edit: 341 s
+   llc_only: 41 nets routed again in all
+   reset_fix: 220 s
+   reset_fix: 9 nets routed again in all
+   signoff: every step passed
+   real	141m22.313s
+
+Release 1.0's final DEF has the checksum of runs full-8 to full-10, and the
+five views of each release equal the committed ones byte for byte. Both
+edits repaired in the rounds of run full-10 (LLC-only: rounds 2 to 4, clean
+in round 5; reset-fix: rounds 2 and 3, clean in round 4). All three
+sign-offs ran with ``--release``:
+
+.. code-block:: text
+
+   PASS  faults       16 of 16 items passed, 588 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS l2_prefetch: 31 passed; not applicable: frozen, antenna, levels
+
+   PASS  frozen       7 of 7 items passed, 135 s
+   PASS  faults       5 of 5 items passed, 160 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS l2_prefetch_llc_only: 32 passed; not applicable: antenna, levels
+
+   PASS  frozen       6 of 6 items passed, 121 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  faults       2 of 2 items passed, 108 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS l2_prefetch_reset_fix: 32 passed; not applicable: antenna, levels
+
+Release 1.2's report gives 2 cells added, 0 moved, 0 removed, 0 resized and
+8 nets routed again, where the edit counts 9 nets that it routed, with ports, pins, pin order, outline, placement
+and clock tree unchanged. All three releases have setup +9.0 ps at SS and
+hold +1.4 ps at FF, with IR drop 1.90% and power 190.9 mW as estimates.
+Release 1.2's figures equal the rows of ``runs/signoff.csv`` that the record
+run of the first edit wrote, to the precision of the file, so no record run
+was needed.
+
+The own scripts passed on the three final databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - release 1.0
+     - release 1.1
+     - release 1.2
+   * - skew, ``clk``, flops and 48 macro clock pins
+     - 61.1 ps, 7,137 flops
+     - 61.1 ps, 7,138 flops
+     - 61.1 ps, 7,138 flops
+   * - insertion delay, ``clk``
+     - 211.4 to 272.5 ps
+     - 211.4 to 272.5 ps
+     - 211.4 to 272.5 ps
+   * - hold buffers
+     - 4.77%
+     - 4.77%
+     - 4.77%
+   * - SLVT share
+     - 3.1% (1,363 of 44,312)
+     - 3.1% (1,363 of 44,326)
+     - 3.1% (1,363 of 44,328)
+   * - scan shift, 16 chains
+     - 556 cycles
+     - 557 cycles
+     - 557 cycles
+   * - reset simulation, abstract, models, constraints, path classes
+     - pass
+     - pass
+     - pass
+
+Utilization (51.9%) and the floorplan check passed once, on release 1.0's
+floorplan, which the ECOs keep. In release 1.2 the worst hold at the
+register file inputs (flop to macro pin) is +6.5 ps at FF and +65.5 ps at
+SS, and the worst setup in ``func`` at SS is +9.0 ps, flop to flop.

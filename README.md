@@ -8,57 +8,49 @@ The picture is the routed design of run full-2, unchanged in its layout by the E
 
 ## Status
 
-The block is signed off. Release 1.0 is commit `9d1fd9f`, and release 1.1, commit `f659b1f`, adds the LLC-only control bit as an ECO on release 1.0's routed database and is described below. Run full-9, one `make signoff SIGNOFF_FLAGS=--release` on a fresh clone of `f659b1f` with an empty `build/` and no stop, rebuilt both releases (DEF and views equal to the committed ones byte for byte) and ended in `SIGNOFF PASS` for each, with every planted fault caught and every own script passing (`runs/signoff.rst`). The ECO stage takes the routed design and gives every register file input 5 ps of hold margin beyond the uncertainty with six threshold-voltage swaps and no routing change. Figures that rest on the macros' typical-only timing and power views are estimates.
+Release 1.2 is the release for the chip. It mends two RTL faults that releases 1.0 and 1.1 share, as an ECO on the routed database of release 1.1 (`runs/eco_reset_fix.rst`):
 
-The RTL is frozen at commit `b1ff01e`, the last commit that changes `rtl/`. From then on an RTL change needs a reason from a report, a review or a failing test. The outline was fixed at the freeze: the die is 184.14 x 92.07 um (16,954 um2, also a goal of the locked limits) and the core, one row inside the die at the north and south edges, is 184.14 x 91.53 um (16,854 um2), at 51.9% starting utilization.
+- `apb_pready` came straight from the response register, so a response registered at the edge at which an APB reset takes effect held it high for one cycle inside the reset, and the transfer completed there.
+- A core reset cleared the counter crossing's acknowledge, so a read that the core had answered was answered again while its acknowledge was still crossing, and the held error flag changed while the APB side could be capturing it. Such a read could return part of the count as zero, or an error with data.
 
-Run full-2 is the flow of commit `0782aff` (floorplan to routing). One clean build (`make signoff` on a fresh clone of commit `9232884`, run full-3) reproduced its netlists and routed DEF checksum for checksum. Run full-4 is the ECO stage and views of commit `6135fdb` on that routing. One clean build of commit `b9249af` (run full-5) reproduced the routed database, the final netlist and DEF and all five committed views byte for byte, and ended with `SIGNOFF PASS` (30 checks, lock and rebuilt included). Run full-6 (release 1.0) repeated the build with the completed timing models and gave the same swaps and figures. Runs are listed in `runs/index.rst`.
+Releases 1.0 (commit `9d1fd9f`) and 1.1 (`f659b1f`) keep both faults, and the crossing waiver in their configurations says so. Run full-11 was one `make signoff SIGNOFF_FLAGS=--release` on a fresh clone with an empty `build/`: it built the three releases (release 1.0's DEF and the views of all three equal to the committed ones byte for byte), signed off each of them with `--release` and ran every own script on each final database, with the figures below (`runs/signoff.rst`). The ECO stage takes the routed design and gives every register file input 5 ps of hold margin beyond the uncertainty with six threshold-voltage swaps and no routing change. Figures that rest on the macros' typical-only timing and power views are estimates.
 
-| target | specification | measured | run |
-|---|---|---|---|
-| fill searches per cycle | at least 1 | 1.000 | bench `test=workload` |
-| demand to first prefetch, no contention | at most 6 cycles | 5 | bench `test=workload` |
-| history ways | 12 to 20, nearest 50,000 cells | 20 (38,858 cells at synthesis) | synth-20 |
-| outline | 2:1 at 52% starting utilization | 184.14 x 92.07 um, 16,954 um2, 51.9% | fixed at RTL freeze |
-| setup at SS, 1.0 GHz | slack at least 0 | +9.0 ps (`func`), +572 ps (`shift`), extracted, 5% OCV | full-6, sign-off |
-| hold at FF and SS | slack at least 0 | +1.4 ps at FF, +10.5 ps at SS | full-6, sign-off |
-| hold at the register file inputs | 5 ps beyond the uncertainty | +6.5 ps at FF, +65.5 ps at SS, estimate | full-6, `make path-classes` |
-| skew, flop to flop and flop to macro clock pin | at most 80 ps | 61.1 ps (own script, SS); sign-off's clock skew 56.8 ps | full-6 |
-| insertion delay | at most 350 ps | 211.4 to 272.5 ps at SS from the `clk` pin (own script) | full-6 |
-| hold buffers | at most 10% of cell area | 4.77% (4,389 cells) | full-6, own script |
-| SLVT share of cells | at most 25% | 3.1% (1,363 of 44,312) | full-6, own script |
-| static IR drop | at most 3% per rail | 1.90% (12.0 mV), estimate | full-6, sign-off |
-| routing | M1 to M7, a third of M7 free | 0 router violations, DRC and LVS pass, 960 of 2,877 M7 tracks free in the abstract | full-6, sign-off and `make check-abstract` |
-| power at SS, workload activity | | 190.9 mW, estimate | full-6, sign-off |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS | full-6 |
+The RTL is frozen at commit `b1ff01e`, the last commit that changes `rtl/`. Every later change of the RTL is a release patch under `eco/`, made as an ECO on the routed database. The outline was fixed at the freeze: the die is 184.14 x 92.07 um (16,954 um2, also a goal of the locked limits) and the core, one row inside the die at the north and south edges, is 184.14 x 91.53 um (16,854 um2), at 51.9% starting utilization. Runs are listed in `runs/index.rst`.
+
+| target | specification | release 1.2 (full-11) |
+|---|---|---|
+| fill searches per cycle | at least 1 | 1.000 (bench `test=workload`) |
+| demand to first prefetch, no contention | at most 6 cycles | 5 (bench `test=workload`) |
+| history ways | 12 to 20, nearest 50,000 cells | 20 (38,806 cells at synthesis of release 1.2, 38,858 at release 1.0's) |
+| outline | 2:1 at 52% starting utilization | 184.14 x 92.07 um, 16,954 um2, 51.9% (fixed at RTL freeze) |
+| setup at SS, 1.0 GHz | slack at least 0 | +9.0 ps (`func`), +572 ps (`shift`), extracted, 5% OCV (sign-off) |
+| hold at FF and SS | slack at least 0 | +1.4 ps at FF, +10.5 ps at SS (sign-off) |
+| hold at the register file inputs | 5 ps beyond the uncertainty | +6.5 ps beyond it at FF, +65.5 ps at SS, estimate (`make path-classes`) |
+| skew, flop to flop and flop to macro clock pin | at most 80 ps | 61.1 ps over 7,138 flops and 48 macro clock pins (own script, SS) |
+| insertion delay | at most 350 ps | 211.4 to 272.5 ps at SS from the `clk` pin (own script) |
+| hold buffers | at most 10% of cell area | 4.77% (4,389 cells, own script) |
+| SLVT share of cells | at most 25% | 3.1% (1,363 of 44,328, own script) |
+| static IR drop | at most 3% per rail | 1.90% (12.0 mV), estimate (sign-off) |
+| routing | M1 to M7, a third of M7 free | 0 router violations, DRC and LVS pass, 960 of 2,877 M7 tracks free in the abstract (sign-off, `make check-abstract`) |
+| power at SS, workload activity | | 190.9 mW, estimate (sign-off) |
+| ECO goals | no cell moved or removed, at least 2 added | 0 moved, 0 removed, 0 resized, 2 added, 8 nets rerouted; ports, pins, outline, placement and clock tree unchanged (sign-off `frozen`) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 32 checks passed, 2 of 2 planted faults caught (antenna and levels not applicable) |
+
+Releases 1.0 and 1.1 were signed off in the same run with `--release`: `SIGNOFF PASS` with 31 checks and 16 of 16 faults caught for 1.0, and with 32 checks, `frozen` included, and 5 of 5 faults for 1.1, with the same setup, hold, IR drop and power figures as release 1.2.
 
 ### Release 1.1
 
-Release 1.1 adds CONTROL bit 2, "LLC only": while the core's copy of the bit is 1, every request that loads into the output register targets the LLC. It is made as an ECO on the routed database of release 1.0, as a block owner changes a block that the chip has already placed and timed (`runs/eco_llc_only.rst`). The RTL, model, testbench and document changes are one patch, `eco/llc_only.patch`, which make applies to a copy under `build/llc_only/src`, so `rtl/`, `model/` and `tb/` stay at release 1.0 and `make signoff` still rebuilds release 1.0 byte for byte. The patched specification and interface are in that copy. `flow/eco_llc_only.tcl` adds 14 cells on the released database (three scan flops, their logic, the read-back and the target term), moves no placed cell, hooks each new flop to the nearest leaf buffer of its own tree, stitches it after its neighbour in that neighbour's chain, and routes only the nets that it touched, with every other net held as fixed wiring (41 nets routed again, with three repair rounds). Its configuration, `signoff/l2_prefetch_llc_only.toml`, includes the same locked limits and adds a `[frozen]` table with the released database as its start (ports, pins, pin order, outline, placement and the clock tree apart from the three new sinks are kept) and the ECO's own goals (no cell moved, none removed, at least 14 added).
+Release 1.1 adds CONTROL bit 2, "LLC only": while the core's copy of the bit is 1, every request that loads into the output register targets the LLC. It is made as an ECO on the routed database of release 1.0 (`runs/eco_llc_only.rst`). The RTL, model, testbench and document changes are one patch, `eco/llc_only.patch`, which make applies to a copy under `build/llc_only/src`, so `rtl/`, `model/` and `tb/` stay at release 1.0 and `make signoff` still rebuilds release 1.0 byte for byte. `flow/eco_llc_only.tcl` adds 14 cells on the released database (three scan flops, their logic, the read-back and the target term), moves no placed cell, hooks each new flop to the nearest leaf buffer of its own tree, stitches it after its neighbour in that neighbour's chain, and routes only the nets that it touched, with every other net held as fixed wiring (41 nets routed again, with three repair rounds). Its configuration, `signoff/l2_prefetch_llc_only.toml`, includes the same locked limits and adds a `[frozen]` table with the released database as its start (ports, pins, pin order, outline, placement and the clock tree apart from the three new sinks are kept) and the ECO's own goals (no cell moved, none removed, at least 14 added).
 
-Release 1.1 is commit `f659b1f`. Run full-8 built both releases from a fresh clone with an empty `build/` (`make signoff SIGNOFF_FLAGS=--release`, the clone made at `924d96d` and fast-forwarded while it ran, `runs/signoff.rst`). Release 1.0's final DEF and all five views came out equal to the committed ones byte for byte, and the ECO script, run whole, gave the database and chain list of run eco-llc byte for byte. On that build `signoff run signoff/l2_prefetch_llc_only.toml --release` ended in `SIGNOFF PASS` (32 checks passed: `frozen` with 14 cells added, 0 moved, 0 removed, 0 resized and 40 nets routed again, 5 of 5 planted faults caught, `rebuilt` and `record` among them), release 1.0's sign-off in the make ended in `SIGNOFF PASS` (31 checks, 16 of 16 faults caught), and every own script passed on both final databases. A `--record` run of 1.1 wrote the figures that `runs/signoff.csv` already held. The make's own sign-off of 1.1 had failed `rebuilt` first, because `write_sdc` writes the macros' derate lines in no fixed order and the committed constraints of 1.1 had them the other way round. `flow/views.tcl` now orders them, the committed files are the build's, and the fixed script reproduces all four constraint files of the build byte for byte. That sign-off was stopped. Run full-9 then ran one `make signoff SIGNOFF_FLAGS=--release` on a fresh clone of `f659b1f` without a stop: both sign-offs ended in `SIGNOFF PASS` (31 and 32 checks, 16 of 16 and 5 of 5 faults) and every own script passed, with the figures below.
+### Release 1.2
 
-Release 1.0 was also rebuilt from a fresh clone in run full-7, with the same DEF and views (`SIGNOFF PASS` with `--release`, 13 of 13 faults then).
+Release 1.2 is release 1.1 with `apb_pready` ANDed with the last stage of the APB reset synchronizer and with the counter acknowledge kept through a core reset until the request falls, so that no request is answered twice. Its patch, `eco/reset_fix.patch`, applies to the copy under `build/reset_fix/src` after release 1.1's and changes the RTL, the testbench and the interface, specification and design review. The RTL assertion `held_stable` checks in every RTL simulation that the held count and error flag stay unchanged from the acknowledge until the core has seen the request low, across core resets, and synthesis removes it. `flow/eco_reset_fix.tcl` adds a NOR2 before the `apb_pready` port buffer and an AND2 into the acknowledge's next state on release 1.1's final database, with the steps that it shares with the LLC-only edit (`flow/eco_edit.tcl`). It moves no placed cell, adds no flop, and routes nine nets again, two of them in the repair rounds that clear a corner spacing fault between a rerouted reset wire and a held one. Its configuration, `signoff/l2_prefetch_reset_fix.toml`, has the same locked limits, a `[frozen]` table with release 1.1's database as its start, the ECO's own goals (no cell moved, none removed, at least two added) and two planted faults that undo the mends.
 
-| target | specification | release 1.0 (full-9) | release 1.1 (full-9) |
-|---|---|---|---|
-| setup at SS, 1.0 GHz | slack at least 0 | +9.0 ps (`func`), +572 ps (`shift`) | +9.0 ps (`func`), +572 ps (`shift`) |
-| hold at FF and SS | slack at least 0 | +1.4 ps at FF, +10.5 ps at SS | +1.4 ps at FF, +10.5 ps at SS |
-| skew, flop to flop and flop to macro clock pin | at most 80 ps | 61.1 ps | 61.1 ps (7,138 flops, 48 macro clock pins) |
-| insertion delay | at most 350 ps | 211.4 to 272.5 ps | 211.4 to 272.5 ps |
-| hold buffers | at most 10% of cell area | 4.77% | 4.77% |
-| SLVT share of cells | at most 25% | 3.1% (1,363 of 44,312) | 3.1% (1,363 of 44,326) |
-| static IR drop | at most 3% per rail | 1.90%, estimate | 1.90%, estimate |
-| cells moved or removed | none (ECO goal) | | 0 and 0 (sign-off `frozen`) |
-| cells added | at least 14 (ECO goal) | | 14 |
-| nets routed again | | | 40 (sign-off's count) |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, `--release` (31 checks, 16 faults caught) | SIGNOFF PASS, `--release` (32 checks, `frozen` included, 5 faults caught) |
-
-Nothing is open in `signoff/pending` for release 1.0. The weaknesses that remain are listed under Verification below, and the integration notes give the limits of the timing models (exact at the inputs only for the constraints' driving cell, nominal checks at the reset pins).
+Nothing is open in `signoff/pending`. The weaknesses that remain are listed under Verification below, and the integration notes give the limits of the timing models (exact at the inputs only for the constraints' driving cell, nominal checks at the reset pins).
 
 ## Hand-off
 
-The abstract, the timing models and the constraints of each mode are committed under `views/` (release 1.0) and `views/llc_only/` (release 1.1, the same file and cell names) and compared by sign-off with the ones that `make views` and `make llc-views` rebuild. The abstract of release 1.1 equals release 1.0's. Its timing models move by up to +24.2 ps at SS on the APB input checks and by at most 1.4 ps elsewhere (`runs/eco_llc_only.rst`). Each timing model is written by `write_timing_model` and completed from the flat block's derated paths (`flow/timing_model.tcl`, `flow/timing_model_pins.tcl`), since the tool alone writes nominal checks and only the longest clock-to-output path (`runs/timing_model.rst`). The GDS (`build/final/l2_prefetch.gds`), the netlist (`build/final/l2_prefetch.v`) and the parasitics (`build/views/l2_prefetch_ss.spef`, `_ff.spef`) are build products. The abstract leaves the 24 reserved M7 bands open to the chip router. The macro clock arrivals are in `runs/clock_arrivals.rst`, and pins, supply straps, bands, clocks, resets and scan in `doc/integration.rst`.
+The abstract, the timing models and the constraints of each mode are committed under `views/reset_fix/` (release 1.2, for the chip), `views/` (release 1.0) and `views/llc_only/` (release 1.1), with the same file and cell names, and compared by sign-off with the ones that `make fix-views`, `make views` and `make llc-views` rebuild. The abstract and constraints of release 1.2 equal release 1.1's, and the abstract of release 1.1 equals release 1.0's. In release 1.2's timing models the clock-to-output arc of `apb_pready` grows by 101 ps at SS (52 ps at FF) through the new NOR2, `pf_valid` moves by up to 2.1 ps, and no other value by more than 1.1 ps against release 1.1 (`doc/integration.rst`). Release 1.1's move by up to +24.2 ps at SS on the APB input checks and by at most 1.4 ps elsewhere against release 1.0 (`runs/eco_llc_only.rst`). Each timing model is written by `write_timing_model` and completed from the flat block's derated paths (`flow/timing_model.tcl`, `flow/timing_model_pins.tcl`), since the tool alone writes nominal checks and only the longest clock-to-output path (`runs/timing_model.rst`). The GDS, the netlist and the parasitics are build products: `build/reset_fix/final/l2_prefetch.gds`, `build/reset_fix/final/l2_prefetch.v` and `build/reset_fix/views/l2_prefetch_ss.spef` and `_ff.spef` for release 1.2, and the same names under `build/final/` and `build/views/` for release 1.0. The abstract leaves the 24 reserved M7 bands open to the chip router. The macro clock arrivals are in `runs/clock_arrivals.rst`, and pins, supply straps, bands, clocks, resets and scan in `doc/integration.rst`.
 
 ## Verification
 
@@ -81,13 +73,15 @@ Known weaknesses of the testbench: the clock crossings are checked through behav
 
 Release 1.1's testbench is the same bench with the patch applied: `test=controls` sets and clears the LLC-only bit under traffic within the bound, `test=apb` reads it back and writes it during an earlier offer, `test=reset_apb` and `test=reset_core` cover the resets and the write cut by a core reset (review finding L1). It passes 12 of 12 runs, with coverage at 100% of lines and branches and 29 of 30 and 18 of 20 mutants caught, the same three survivors as release 1.0. The default mutant draw put no mutant in the new logic. The draws with seeds 1 to 3 on the same configuration caught 29, 30 and 28 of 30 and 19, 19 and 20 of 20, and seed 3 put one there (`llc_only` stuck at 1 in the target term), caught by `test=hop_queue`. Their survivors are of the kinds in the table above: the control crossing loading while the request is high and the counter request raised early (seed 1), counter bit 26 (seed 2), PC hash bit 8 and an empty slot written with coverage 1 (seed 3, the arm of `rtl/learner_merge.sv` for an entry started with one new delta). Five bad inputs under `tests/cases/` are planted in the patched copy as release faults of its configuration, and each fails the bench: the target term without the bit and the offer without it (each failing `test=controls`, `apb`, `reset_apb` and `reset_core`), the read-back without it (`test=apb`, `reset_apb`, `reset_core`), a reset value of 0x7 (11 of 12 runs) and a reload offer without it while a write's offer keeps it (`test=reset_core` alone). Its weaknesses: the first load after a core reset is not seen at the ports, only loads from the bound on; a write that changes the bit with the enables or the watermark during an offer is not checked under traffic.
 
-The project's own simulations on run full-4: the scan shift simulation passes through all 16 chains of the routed netlist (556 shift cycles), and the four-state reset simulation in Icarus finds no control output unknown after reset.
+Release 1.2's testbench is release 1.1's with two more sections. `test=reset_apb` runs transfers from a master that the APB reset does not reset, with a CONTROL write whose setup phase is sampled one edge before, at or one edge after the edge at which the reset takes effect, and a PF_ISSUED read with that edge at each of the transfer's edges 1 to 8, and fails on any transfer that completes after that edge. `test=reset_core` cuts 35 PF_USED reads by core resets of 3 and 12 cycles started at every `clk` cycle (every third for the long one) from the setup phase to the APB side's capture, and accepts only the count before the reset or an error with zero data. On release 1.1's RTL the first section fails (`APB write at 000 completed at edge 1, after the APB reset took effect at edge 0`) and the second fails on `held_stable`, as does the cut read of `test=apb`. The bench passes 12 of 12 runs (6.51 s of simulation), coverage is 100% of lines and branches, and the default mutant draw caught 29 of 30 and 19 of 20, with two mutants in the new logic caught (by `test=apb` and `test=reset_core`) and the survivors of the first two kinds in the table above. The two bad inputs of the configuration, `apb_pready` without the reset term and the acknowledge cleared by the core reset, fail `test=reset_apb`, and `test=reset_core` and `test=apb`. Its weaknesses: the torn count itself cannot show in a zero-delay simulation, so the second fault is seen only through `held_stable`, which the netlist runs of sign-off's gatesim do not have. Mutants are made from the RTL as Yosys reads it, without assertions, so a mutant that lets the core reset clear the acknowledge again would survive, since the port checks of the cut reads pass on the faulty RTL too.
+
+The project's own simulations in run full-11: the scan shift simulation passes through all 16 chains of each release's routed netlist (556 shift cycles for release 1.0, 557 for 1.1 and 1.2), and the four-state reset simulation in Icarus finds no control output unknown after reset in any of them.
 
 ## Test command
 
     make test
 
-`.ci/run` installs what is missing and calls it. Two groups of steps run side by side, each in order and stopping at its first failure. The testbench group runs `signoff run signoff/l2_prefetch.toml --only lock,design,bench,mutants,coverage`, then applies `eco/llc_only.patch` to a copy and runs release 1.1's testbench (`make llc-bench`: lock, design and bench of `signoff/l2_prefetch_llc_only.toml`). The flow group runs the flow through placement (`make synth floorplan scan place`), the placed-design gate (`flow/check_place.tcl`: no unconstrained endpoint, no unmatched constraint, legal macros, every supply pin connected), `signoff run --early` on the placed database, and the floorplan and scan check (`scripts/check_floorplan.tcl`). With the groups side by side, CI took 947 s, against 1,497 s with the steps one after the other.
+`.ci/run` installs what is missing and calls it. Two groups of steps run side by side, each in order and stopping at its first failure. The testbench group runs `signoff run signoff/l2_prefetch.toml --only lock,design,bench,mutants,coverage`, then applies `eco/llc_only.patch` to a copy and runs release 1.1's testbench (`make llc-bench`: lock, design and bench of `signoff/l2_prefetch_llc_only.toml`), and then applies both patches to another copy and runs release 1.2's (`make fix-bench`, the same checks of `signoff/l2_prefetch_reset_fix.toml`). The flow group runs the flow through placement (`make synth floorplan scan place`), the placed-design gate (`flow/check_place.tcl`: no unconstrained endpoint, no unmatched constraint, legal macros, every supply pin connected), `signoff run --early` on the placed database, and the floorplan and scan check (`scripts/check_floorplan.tcl`). With the groups side by side, CI took 947 s, against 1,497 s with the steps one after the other.
 
 ## Tools
 
@@ -107,7 +101,7 @@ The project needs the machine's `signoff` command (the sign-off), OpenROAD and O
 | `doc/` | specification, interface, design review |
 | `runs/` | table of runs and their records |
 | `tests/cases/` | bad inputs that the own checks and the testbench must reject |
-| `eco/` | the patch of release 1.1 (RTL, model, testbench, specification and interface) |
+| `eco/` | the patches of releases 1.1 and 1.2 (RTL, model, testbench and documents), applied in that order |
 
 ## Make targets
 
@@ -128,7 +122,10 @@ The project needs the machine's `signoff` command (the sign-off), OpenROAD and O
 | `make llc-source`, `make llc-synth`, `make llc-bench` | release 1.1's patched copy, its synthesis with the flow's settings, its testbench |
 | `make llc-edit llc-eco llc-final llc-views` | release 1.1's ECO on the released database, the post-route ECO stage, finishing and views |
 | `make llc-eco-timing`, `make llc-hand-off` | both modes at SS and FF before and after the ECO; release 1.1's views copied into `views/llc_only/` |
-| `make signoff` | both releases from an empty `build/` to GDS and views, ECOs included, then both sign-offs and every own script on both final databases |
+| `make fix-source`, `make fix-synth`, `make fix-bench` | release 1.2's patched copy, its synthesis, its testbench |
+| `make fix-edit fix-eco fix-final fix-views` | release 1.2's ECO on release 1.1's database, the post-route ECO stage, finishing and views |
+| `make fix-eco-timing`, `make fix-hand-off` | both modes at SS and FF before and after the ECO; release 1.2's views copied into `views/reset_fix/` |
+| `make signoff` | the three releases from an empty `build/` to GDS and views, ECOs included, then the three sign-offs and every own script on each final database |
 | `make pictures`, `make routed-picture` | the reduced pictures under `runs/` |
 
 `build/` is a link to a folder outside the checkout, made by hand and never committed.
